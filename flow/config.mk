@@ -77,7 +77,7 @@ export MAX_ROUTING_LAYER       = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PEC_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(PEC_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PEC_FLOW)/post_global_place.tcl
-export PRE_GLOBAL_ROUTE_TCL          = $(PEC_FLOW)/legalize_reach.tcl
+export PRE_GLOBAL_ROUTE_TCL          = $(PEC_FLOW)/pre_global_route.tcl
 export POST_DETAIL_PLACE_TCL         = $(PEC_FLOW)/post_place.tcl
 
 export PLACE_DENSITY                 = 0.55

@@ -3,17 +3,15 @@
 # ==============================================================================
 
 # The flow anchors the port budgets on the register nearest the mean clock
-# arrival when the SDC is read after the tree, and later stages keep that
-# register. With global-route parasitics it arrived 33 ps after the new mean
-# at the slow corner, so the global-route repair saw the input paths 33 ps
+# arrival when the SDC is read, and later stages keep that register. With
+# global-route parasitics it arrived 33 ps after the new mean at the slow
+# corner (flow run 17), so the global-route repair saw the input paths 33 ps
 # short of setup and 33 ps long of hold, where sign-off, which takes the mean
 # afresh, sees the opposite. This stage reads the routed database in a session
 # of its own, extracts it, reads the SDC once, so the budgets stand on the
-# routed mean, and repairs hold and then setup. The changed nets are routed
-# again, the filler cells put back, and the result is written to the eco
-# variant, from which the final stage is to make the GDS. Its second run
-# stopped in detailed routing on DRT-1231 (a pin without access point, on a
-# net that the repair had not touched), so it is not yet on the path to GDS.
+# routed mean, and repairs slew, clock-pin slew, hold and setup. The changed
+# nets lose their wires, and the database is written for flow/eco_route.tcl,
+# which routes them in a session of its own (flow/eco.sh).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -59,12 +57,6 @@ report_checks -path_delay max -group_path_count 5 -digits 1 -format end
 # Repair
 # ==============================================================================
 
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
-  utl::info FLW 952 "eco: no violation, the routed database is kept"
-  write_db $out_dir/5_route.odb
-  write_sdc -no_timestamp $out_dir/5_route.sdc
-  exit
-}
 
 # Instances and the nets on their pins, before the repair.
 proc net_pins {block} {
@@ -93,9 +85,124 @@ set places_before [inst_places $block]
 
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# Clock pins: sign-off holds their slew to 60 ps at the typical corner, and
+# the slow corner read 1.12 times the typical on the worst pin (flow run 17:
+# 69.6 ps against 62.2 ps, on a leaf net 74 um wide). A tree buffer that
+# drives a register clock pin of more than 63 ps at the slow corner is sized
+# up a step; a BUFx12f is cloned instead: the clone, on the same input net,
+# takes the loads on the far side of the worst pin, beyond half its distance.
+proc pin_location {pin} {
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clone_clock_buffer {block driver worst_pin} {
+  set input [[$driver findITerm A] getNet]
+  set output [[$driver findITerm Y] getNet]
+  lassign [pin_location [$driver findITerm Y]] x0 y0
+  lassign [pin_location $worst_pin] wx wy
+  set wdx [expr {$wx - $x0}]
+  set wdy [expr {$wy - $y0}]
+  set reach [expr {abs($wdx) + abs($wdy)}]
+  set far {}
+  foreach pin [$output getITerms] {
+    if {[$pin getInst] eq $driver} {
+      continue
+    }
+    lassign [pin_location $pin] px py
+    set dx [expr {$px - $x0}]
+    set dy [expr {$py - $y0}]
+    if {$dx * $wdx + $dy * $wdy > 0 && abs($dx) + abs($dy) > $reach / 2} {
+      lappend far $pin
+    }
+  }
+  set loads [expr {[llength [$output getITerms]] - 1}]
+  if {[llength $far] == 0 || [llength $far] == $loads} {
+    return 0
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin $far {
+    lassign [pin_location $pin] px py
+    incr sum_x $px
+    incr sum_y $py
+  }
+  set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_clone"]
+  set net [odb::dbNet_create $block "[$output getName]_clone"]
+  $net setSigType CLOCK
+  [$clone findITerm A] connect $input
+  [$clone findITerm Y] connect $net
+  foreach pin $far {
+    $pin disconnect
+    $pin connect $net
+  }
+  $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $clone setPlacementStatus PLACED
+  return [llength $far]
+}
+proc clock_slew_repair {limit} {
+  set block [ord::get_db_block]
+  set steps {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set done [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} {
+      continue
+    }
+    set driver ""
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other direction] eq "output"} {
+        set driver [get_property $other full_name]
+      }
+    }
+    set inst [$block findInst [file dirname $driver]]
+    if {$inst eq "NULL" || [dict exists $done [$inst getName]]} {
+      continue
+    }
+    dict set done [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $steps $master]
+    set name [get_property $pin full_name]
+    if {$index >= 0 && $index < [llength $steps] - 1} {
+      set bigger [lindex $steps [expr {$index + 1}]]
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      utl::info FLW 954 [format "eco: clock pin %s at %.1f ps, %s from %s to %s" $name $slew [$inst getName] $master $bigger]
+      continue
+    }
+    set slash [string last / $name]
+    set sink [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+    set moved 0
+    if {$index == [llength $steps] - 1} {
+      set moved [clone_clock_buffer $block $inst $sink]
+    }
+    if {$moved > 0} {
+      utl::info FLW 956 [format "eco: clock pin %s at %.1f ps, %s cloned for %d far loads" $name $slew [$inst getName] $moved]
+    } else {
+      utl::warn FLW 955 [format "eco: clock pin %s at %.1f ps behind %s (%s), left as it is" $name $slew [$inst getName] $master]
+    }
+  }
+}
+clock_slew_repair 63.0
+
 repair_timing -hold -hold_margin 5 -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
+
+# Only new and resized cells move in legalization (signoff help closing):
+# every other cell is locked around it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -max_displacement {120 90}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Every net whose pins changed, or one of whose instances moved or was resized,
@@ -132,13 +239,20 @@ foreach net [$block getNets] {
 }
 utl::info FLW 953 "eco: [dict size $moved] instances new, moved or resized, $rerouted nets to route again"
 global_route -end_incremental
-
-detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 64
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $out_dir/5_route.odb
+report_state "after, changed nets estimated"
 write_sdc -no_timestamp $out_dir/5_route.sdc
 
-# The slack after the repair is left to sign-off, which extracts afresh.
+# With nothing changed, the routed database is kept, with its filler cells.
+if {$rerouted == 0} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $out_dir/5_route.odb
+  utl::info FLW 952 "eco: no net changed, the routed database is kept"
+  exit
+}
+write_db $out_dir/eco_repaired.odb
+
+# Detailed routing, filler cells and the final database follow in
+# flow/eco_route.tcl. The slack after the repair is left to sign-off, which
+# extracts afresh.

@@ -26,6 +26,9 @@ proc find_macro {block bank} {
 
 # Every macro hangs from the north edge of the core, the second weight bank
 # below the first. MY turns the M4 pins to the east, R0 leaves them west.
+# The second weight bank sits 1.08 um lower than abutment: abutted, a wire
+# to its top read-data pin came 24 nm short of spacing to the first bank's
+# pin shapes (router marker on M4, flow runs 13 and 17).
 #   bank            orientation  x (um)  slot
 set macro_row {
     u_weight_bank0  MY            24.0   0
@@ -40,6 +43,7 @@ set macro_row {
 
 # Each bottom edge is lowered onto the M4 track grid, so that the macro pins
 # sit on tracks.
+set slot_gap [expr {round(1.08 * $dbu)}]
 set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
 
@@ -48,7 +52,7 @@ foreach {bank orientation x slot} $macro_row {
   set master [$inst getMaster]
   set pin_box [[$master findMTerm {rd_out[0]}] getBBox]
   set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set top    [expr {[$core yMax] - $slot * [$master getHeight]}]
+  set top    [expr {[$core yMax] - $slot * ([$master getHeight] + $slot_gap)}]
   set bottom [expr {$top - [$master getHeight]}]
   set bottom [expr {$bottom - ($bottom + $pin_offset - $track_origin) % $track_step}]
   place_macro -macro_name [$inst getName] -orientation $orientation -exact \

@@ -13,7 +13,8 @@ FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/pec_engine/base
 FLOW_STAMPS   := $(FLOW_WORK)/stamps
 FLOW_PLACED   := $(FLOW_RESULTS)/3_place.odb
 FLOW_ECO      := $(FLOW_WORK)/results/asap7/pec_engine/eco
-FLOW_FINAL    := $(FLOW_RESULTS)/6_final.gds
+FLOW_ECO_REPORTS := $(FLOW_WORK)/reports/asap7/pec_engine/eco
+FLOW_FINAL    := $(FLOW_ECO)/6_final.gds
 
 FLOW_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -43,14 +44,16 @@ REPORT_INPUTS    = $(FLOW_PLACED) $(FLOW_CONFIG) flow/report_place.tcl flow/set_
 CTS_INPUTS       = $(FLOW_PLACED) $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) \
                    flow/pre_cts.tcl flow/legalize_reach.tcl flow/post_cts.tcl flow/set_rc.tcl flow/pec_engine_flow.sdc \
                    constraints/pec_engine_func.sdc constraints/pec_engine_common.sdc
-GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) flow/set_rc.tcl \
-                   flow/legalize_reach.tcl
+GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) flow/set_rc.tcl flow/pre_global_route.tcl \
+                   flow/legalize_reach.tcl flow/pec_engine_flow.sdc \
+                   constraints/pec_engine_func.sdc constraints/pec_engine_common.sdc
 GATE_INPUTS      = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/route_gate.tcl
 DRT_INPUTS       = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_CONFIG)
-ECO_INPUTS       = $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) flow/eco.tcl flow/extract_spef.tcl flow/set_rc.tcl flow/pec_engine_flow.sdc \
+ECO_INPUTS       = $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) flow/eco.sh flow/eco.tcl flow/eco_route.tcl \
+                   flow/extract_spef.tcl flow/set_rc.tcl flow/pec_engine_flow.sdc \
                    constraints/pec_engine_func.sdc constraints/pec_engine_common.sdc
-FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG) flow/set_rc.tcl
-FINAL_REPORT_INPUTS = $(FLOW_RESULTS)/6_final.odb flow/report_route.tcl
+FINAL_INPUTS     = $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_route.sdc $(FLOW_CONFIG) flow/set_rc.tcl
+FINAL_REPORT_INPUTS = $(FLOW_ECO)/6_final.odb flow/report_route.tcl
 
 synth:
 	@bash flow/stage.sh $(FLOW_STAMPS)/synth $(FLOW_RESULTS)/1_synth.odb $(SYNTH_INPUTS) -- \
@@ -88,25 +91,24 @@ route: cts
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO stage repairs the routed database on its own extraction, with the
-# port budgets on the routed mean clock arrival, and writes the eco variant.
-# It is not yet part of the path to GDS: both of its runs stopped in detailed
-# routing (runs/08_grid_outline_clocks.rst), so 'final' takes the routed
-# database.
+# port budgets on the routed mean clock arrival, routes the changed nets again
+# and writes the eco variant, from which the final stage makes the GDS.
 eco: route
 	@bash flow/stage.sh $(FLOW_STAMPS)/eco $(FLOW_ECO)/5_route.odb $(ECO_INPUTS) -- \
-	  env PEC_ECO_IN=$(abspath $(FLOW_RESULTS)/5_route.odb) PEC_ECO_OUT=$(abspath $(FLOW_ECO)) \
-	  $(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	  env PEC_FLOW=$(abspath flow) PEC_ECO_IN=$(abspath $(FLOW_RESULTS)/5_route.odb) \
+	  PEC_ECO_OUT=$(abspath $(FLOW_ECO)) PEC_ECO_LOGS=$(abspath $(FLOW_WORK))/logs/asap7/pec_engine/base \
+	  bash flow/eco.sh $(ORFS)
 
 # The final report writes 6_final.odb and the DEF before its extraction.
-final: route
+final: eco
 	@bash flow/stage.sh $(FLOW_STAMPS)/final $(FLOW_FINAL) $(FINAL_INPUTS) -- \
-	  $(ORFS) do-final do-gds
+	  $(ORFS) FLOW_VARIANT=eco do-final do-gds
 	@$(MAKE) --no-print-directory final-report
 
 final-report:
-	@bash flow/stage.sh $(FLOW_STAMPS)/final-report $(FLOW_REPORTS)/route_layout_small.png $(FINAL_REPORT_INPUTS) -- \
-	  env PEC_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) PEC_REPORTS=$(abspath $(FLOW_REPORTS)) \
-	  QT_QPA_PLATFORM=offscreen $(ORFS) RUN_SCRIPT=$(abspath flow/report_route.tcl) \
+	@bash flow/stage.sh $(FLOW_STAMPS)/final-report $(FLOW_ECO_REPORTS)/route_layout_small.png $(FINAL_REPORT_INPUTS) -- \
+	  env PEC_DB=$(abspath $(FLOW_ECO)/6_final.odb) PEC_REPORTS=$(abspath $(FLOW_ECO_REPORTS)) \
+	  QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/report_route.tcl) \
 	  RUN_LOG_NAME_STEM=route_report run
 
 # ==============================================================================

@@ -105,6 +105,44 @@ foreach entry $::sram_clock_pins {
 }
 
 # ==============================================================================
+# Clock gates beside their trees
+# ==============================================================================
+
+# The tree builder leaves each unit clock gate where placement put it, near
+# its enable logic, and drives the gated tree from a root buffer at the
+# centroid of its registers. The ingest gate (ICGx1) stood 65 um from its
+# root buffer, whose input then read 333 ps of slew at the slow corner, over
+# the 320 ps limit, and the row buffer was clocked 93 to 101 ps after the
+# mean arrival (flow run 17). Each gate that drives one buffer more than
+# 10 um away is moved beside it, so that the tree buffer above the gate
+# drives the long wire. The long-net split below then buffers that wire.
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$pin getInst] ne $inst} {
+      lappend loads [$pin getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [lindex $loads 0]
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$root getLocation] root_x root_y
+  set distance [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]
+  if {$distance <= 10 * $dbu} {
+    continue
+  }
+  $inst setLocation [expr {$root_x - [[$inst getMaster] getWidth]}] $root_y
+  $inst setPlacementStatus PLACED
+  utl::info FLW 929 [format "post-CTS: %s moved %.1f um, beside %s" [$inst getName] \
+    [expr {$distance / double($dbu)}] [$root getName]]
+}
+
+# ==============================================================================
 # Long tree nets
 # ==============================================================================
 
@@ -194,8 +232,11 @@ set_propagated_clock [all_clocks]
 
 proc port_registers {} {
   set found [dict create]
-  foreach {direction ports} {from {cov_valid cov_last cov_data[*] dose_ready}
-                             to   {cov_ready dose_valid dose_last dose_data[*]}} {
+  # The scan ports count as well: sign-off times them in the functional mode
+  # too, and found the ends of the chains among its 266 port registers where
+  # this list, without them, found 204 (flow run 17).
+  foreach {direction ports} {from {cov_valid cov_last cov_data[*] dose_ready scan_in[*]}
+                             to   {cov_ready dose_valid dose_last dose_data[*] scan_out[*]}} {
     foreach path [find_timing_paths -$direction [get_ports $ports] -path_delay max \
                     -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
       set pin [get_property $path [expr {$direction eq "from" ? "endpoint" : "startpoint"}]]

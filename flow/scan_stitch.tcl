@@ -52,6 +52,84 @@ set chains {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   lappend chains [lrange $clk_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 }
+
+# ==============================================================================
+# Chain ends
+# ==============================================================================
+
+# Sign-off counts the first and last flop of each chain as port registers in
+# the functional mode too, and holds them to 5% of the period of the mean
+# clock arrival. Behind a unit clock gate they arrived up to 100.7 ps late
+# (the ingest row buffer) or 50 ps early (flow run 17). So each clk chain
+# begins and ends on a flop of the ungated clock net, the nearest one in the
+# chain, or else the nearest in another chain, away from that chain's ends.
+# No chain ends on a synchronizer.
+set clock_net [[$block findBTerm clk] getNet]
+proc ungated {inst clock_net} {
+  return [expr {[[$inst findITerm CLK] getNet] eq $clock_net && ![string match "*_sync/*" [$inst getName]]}]
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+# The nearest ungated flop to 'anchor' in chain 'from' that is not one of
+# that chain's ends, as {chain index distance}, or {} if there is none.
+proc nearest_ungated {chains from anchor clock_net} {
+  set best {}
+  set flops [lindex $chains $from]
+  set last [expr {[llength $flops] - 1}]
+  for {set index 1} {$index < $last} {incr index} {
+    set inst [lindex $flops $index]
+    if {![ungated $inst $clock_net]} {
+      continue
+    }
+    set d [distance $inst $anchor]
+    if {$best eq "" || $d < [lindex $best 2]} {
+      set best [list $from $index $d]
+    }
+  }
+  return $best
+}
+set moved_ends 0
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  foreach end {head tail} {
+    set flops [lindex $chains $chain]
+    set position [expr {$end eq "head" ? 0 : [llength $flops] - 1}]
+    set anchor [lindex $flops $position]
+    if {[ungated $anchor $clock_net]} {
+      continue
+    }
+    set found [nearest_ungated $chains $chain $anchor $clock_net]
+    if {$found eq ""} {
+      for {set other 0} {$other < $clk_chains} {incr other} {
+        if {$other == $chain} {
+          continue
+        }
+        set candidate [nearest_ungated $chains $other $anchor $clock_net]
+        if {$candidate ne "" && ($found eq "" || [lindex $candidate 2] < [lindex $found 2])} {
+          set found $candidate
+        }
+      }
+    }
+    if {$found eq ""} {
+      utl::error FLW 914 "scan stitch: no ungated flop for the $end of chain $chain"
+    }
+    lassign $found from index
+    set inst [lindex $chains $from $index]
+    lset chains $from [lreplace [lindex $chains $from] $index $index]
+    set flops [lindex $chains $chain]
+    if {$end eq "head"} {
+      set flops [linsert $flops 0 $inst]
+    } else {
+      lappend flops $inst
+    }
+    lset chains $chain $flops
+    incr moved_ends
+  }
+}
+utl::info FLW 915 "scan stitch: $moved_ends chain ends moved to ungated flops"
+
 lappend chains $pclk_flops
 
 proc output_net {block inst} {

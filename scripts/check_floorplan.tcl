@@ -83,16 +83,17 @@ set signal_top      M7
 set supply_layers   {M1 M2 M5 M6 M7 M8 M9}
 set pin_layer_top   M9
 
-#   bank            orientation  x (um)  north edge  pins face
+# The north edge is the core's, or 1.08 um below the bank above.
+#   bank            orientation  x (um)  north edge      gap (um)  pins face
 set macro_plan {
-    u_weight_bank0  MY            24.0   top          east
-    u_weight_bank1  MY            24.0   u_weight_bank0 east
-    u_pong_bank0    MY            46.0   top          east
-    u_ping_bank0    MY            67.0   top          east
-    u_ping_bank1    R0           128.0   top          west
-    u_pong_bank1    R0           149.0   top          west
-    u_dose_bank0    MY           172.0   top          east
-    u_dose_bank1    R0           201.0   top          west
+    u_weight_bank0  MY            24.0   top             0.0       east
+    u_weight_bank1  MY            24.0   u_weight_bank0  1.08      east
+    u_pong_bank0    MY            46.0   top             0.0       east
+    u_ping_bank0    MY            67.0   top             0.0       east
+    u_ping_bank1    R0           128.0   top             0.0       west
+    u_pong_bank1    R0           149.0   top             0.0       west
+    u_dose_bank0    MY           172.0   top             0.0       east
+    u_dose_bank1    R0           201.0   top             0.0       west
 }
 
 #   from x   to x    (um from the core's west edge, macro row height)
@@ -165,13 +166,13 @@ foreach inst [$block getInsts] {
     dict set macros [lindex [split [$inst getName] /] 0] $inst
   }
 }
-verdict [expr {[dict size $macros] == [llength $macro_plan] / 5}] macro_count \
-  "[dict size $macros] macros, plan [expr {[llength $macro_plan] / 5}]"
+verdict [expr {[dict size $macros] == [llength $macro_plan] / 6}] macro_count \
+  "[dict size $macros] macros, plan [expr {[llength $macro_plan] / 6}]"
 
 set m4_tracks [$block findTrackGrid [$tech findLayer M4]]
 lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
 
-foreach {bank orientation x north faces} $macro_plan {
+foreach {bank orientation x north gap faces} $macro_plan {
   if {![dict exists $macros $bank]} {
     verdict 0 "macro $bank" "not found"
     continue
@@ -184,15 +185,16 @@ foreach {bank orientation x north faces} $macro_plan {
   } else {
     set limit [[[dict get $macros $north] getBBox] yMin]
   }
-  set drop [expr {$limit - [$box yMax]}]
+  set drop [expr {$limit - [$box yMax] - round($gap * $dbu)}]
   set status [$inst getPlacementStatus]
 
   verdict [expr {[$inst getOrient] eq $orientation}] "macro $bank orientation" \
     "[$inst getOrient], plan $orientation (pins $faces)"
   verdict [expr {abs($west - $x) < 0.001}] "macro $bank x" \
     [format "%.3f um from the core's west edge, plan %.2f" $west $x]
-  verdict [expr {$drop >= 0 && $drop < $track_step}] "macro $bank north edge" \
-    [format "%.3f um below %s" [um $drop] [expr {$north eq "top" ? "the core's north edge" : $north}]]
+  verdict [expr {$drop > -$track_step && $drop < $track_step && ($gap > 0 || $drop >= 0)}] "macro $bank north edge" \
+    [format "%.3f um below %s, plan %.2f um and the M4 track" [expr {[um $drop] + $gap}] \
+      [expr {$north eq "top" ? "the core's north edge" : $north}] $gap]
   verdict [expr {$status in {FIRM LOCKED COVER}}] "macro $bank fixed" $status
 
   # The pins must face the side the plan names.

@@ -10,7 +10,7 @@
 
 cd "$(dirname "$0")/.."
 jobs=${JOBS:-8}
-results=build/flow/results/asap7/pec_engine/base
+results=build/flow/results/asap7/pec_engine/eco
 log_dir=build/signoff-own
 mkdir -p "$log_dir"
 

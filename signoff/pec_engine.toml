@@ -5,10 +5,10 @@
 include = "signoff/pec_engine.limits.toml"
 design  = "design.json"
 
-# The final database and GDS come from the flow variant named here; the ECO
-# stage's variant "eco" is not yet on the path to GDS.
+# The final database and GDS come from the flow variant named here: the ECO
+# stage writes the variant "eco", from which the final stage makes the GDS.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/pec_engine/base/1_2_yosys.v"
