@@ -578,7 +578,10 @@ whose QN output inverts the chain data at each flop). There are 32 chains
 (``SCAN_CHAINS``). Chains 0 to 30 are clocked by ``clk`` and chain 31 by
 ``pclk``, and each holds at most 400 flops. The chains are stitched by
 placement, so ``scan_out`` is tied low in the RTL. No chain ends on the first
-stage of a synchronizer.
+stage of a synchronizer. Each ``clk`` chain begins and ends on a flop of the
+ungated clock, never behind a unit clock gate: the first and last flops are
+on port paths in the ``func`` mode too, so they are held with the other port
+registers to 5% of the period of the mean clock arrival.
 
 9 Floorplan
 ===========
@@ -630,8 +633,8 @@ placed figure to 48.9%.
 -----------------------
 
 The macros form one row along the north edge, 84 um tall (one 256x128 macro,
-or the two 256x64 macros stacked), and the logic fills the 78 um band below
-them and the channels between them. The macro pins are on M4 along one long
+or the two 256x64 macros stacked 1.08 um apart, 85.1 um), and the logic fills
+the band below them and the channels between them. The macro pins are on M4 along one long
 side of each macro. The orientation turns them towards the logic they serve,
 as given in the following table (x is the west edge of the macro, measured
 from the west edge of the core).
@@ -639,7 +642,7 @@ from the west edge of the core).
 ===========================================  ===========  ======  =============================
 Macros                                       Orientation  x (um)  Pins face
 ===========================================  ===========  ======  =============================
-``u_weight_bank0`` above ``u_weight_bank1``  MY           24      east
+``u_weight_bank0`` above ``u_weight_bank1``  MY           24      east (1.08 um apart)
 ``u_pong_bank0``                             MY           46      east, across ``u_ping_bank0``
 ``u_ping_bank0``                             MY           67      east, into the center channel
 ``u_ping_bank1``                             R0           128     west, into the center channel
@@ -700,9 +703,11 @@ listed in the following table.
 Layer   Use
 ======  ====================================================================
 M1, M2  standard-cell rails
-M5, M6  straps over the core, and M5 straps over each macro's M4 supply pins
-M7      straps over the core, 0.544 um wide at a 21.6 um pitch for each
-        rail, which join the M6 straps to M8
+M5, M6  straps over the core; over each macro, M5 straps across its M4
+        supply pins and M6 straps (four times sparser over the ping banks,
+        which the pong nets cross on M6)
+M7      straps, 0.544 um wide, at a 21.6 um pitch for each rail over the core
+        and at 8 um over each macro, which join the M6 straps to M8
 M8, M9  straps, with the block's supply pins on M9
 ======  ====================================================================
 

@@ -354,51 +354,110 @@ lassign [port_spread $port_regs] low high
 utl::info FLW 925 [format "post-CTS: %d port registers from %+.1f to %+.1f ps of the mean" \
   [dict size $port_regs] $low $high]
 
-# The earliest port registers, within 15 ps of the first, get one more buffer
-# stage, grouped by their clock net: the spread was 72 ps, against 88.8 ps
-# for the whole window.
-set early [dict create]
-foreach row [port_offsets $port_regs] {
-  lassign $row pin row_low row_high
-  if {$row_low < $low + 15.0} {
-    dict lappend early [get_full_name [$pin net]] $pin
-  }
-}
-set delay_count 0
-dict for {net pins} $early {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
-    -location $location -buffer_name clkport_$delay_count -net_name clknet_port_$delay_count
-  utl::info FLW 928 "post-CTS: [llength $pins] early port registers on $net behind clkport_$delay_count"
-  incr delay_count
-}
-lassign [port_spread $port_regs] low high
-utl::info FLW 925 [format "post-CTS: port registers from %+.1f to %+.1f ps of the mean" $low $high]
+# Sign-off reads the routed tree a few ps apart from this estimate, so the
+# registers are brought to within 36 ps of the mean here, against its 44.4.
+set port_target 36.0
 
-# Then the chain above the register tree is shortened while the worst offset
-# shrinks.
-foreach inst [root_delay_chain $block] {
-  set worst [expr {max(abs($low), abs($high))}]
-  set name [$inst getName]
-  set undo [bypass_buffer $block $inst]
-  lassign [port_spread $port_regs] new_low new_high
-  if {max(abs($new_low), abs($new_high)) >= $worst} {
-    restore_buffer $block $undo
-    lassign [port_spread $port_regs] low high
-    utl::info FLW 926 [format "post-CTS: %s kept, without it %+.1f to %+.1f ps" $name $new_low $new_high]
+# The port registers are spread over more than twice that: on the first tree
+# of this outline from -27.4 to +32.3 ps, and on the first with the scan ends
+# among them from -46.1 ps (west inputs, slow corner) to +50.7 ps (east
+# outputs, fast corner). In up to three rounds, every port register that
+# arrives more than twice the target before the latest one gets one more
+# buffer stage, grouped by its clock net.
+proc delay_early_registers {port_regs target round} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rows [port_offsets $port_regs]
+  set high -1e9
+  set low 1e9
+  foreach row $rows {
+    set low  [expr {min($low, [lindex $row 1])}]
+    set high [expr {max($high, [lindex $row 2])}]
+  }
+  if {$high - $low <= 2 * $target} {
+    return 0
+  }
+  set early [dict create]
+  foreach row $rows {
+    lassign $row pin row_low row_high
+    if {$row_low < $high - 2 * $target} {
+      dict lappend early [get_full_name [$pin net]] $pin
+    }
+  }
+  set count 0
+  dict for {net pins} $early {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+    set name clkport_${round}_$count
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
+      -location $location -buffer_name $name -net_name clknet_port_${round}_$count
+    utl::info FLW 928 "post-CTS: [llength $pins] early port registers on $net behind $name"
+    incr count
+  }
+  return $count
+}
+for {set round 0} {$round < 3} {incr round} {
+  if {[delay_early_registers $port_regs $port_target $round] == 0} {
     break
   }
-  set low $new_low
-  set high $new_high
-  utl::info FLW 927 [format "post-CTS: %s taken out, port registers from %+.1f to %+.1f ps" $name $low $high]
+  lassign [port_spread $port_regs] low high
+  utl::info FLW 925 [format "post-CTS: after round %d, port registers from %+.1f to %+.1f ps of the mean" \
+    $round $low $high]
 }
+
+# Then the register tree is moved against the mean: the chain of delay
+# buffers above its root is shortened while the worst offset shrinks, or, if
+# the port registers are early, a buffer is added above the root while it
+# shrinks.
+if {$low + $high > 0} {
+  foreach inst [root_delay_chain $block] {
+    set worst [expr {max(abs($low), abs($high))}]
+    set name [$inst getName]
+    set undo [bypass_buffer $block $inst]
+    lassign [port_spread $port_regs] new_low new_high
+    if {max(abs($new_low), abs($new_high)) >= $worst} {
+      restore_buffer $block $undo
+      lassign [port_spread $port_regs] low high
+      utl::info FLW 926 [format "post-CTS: %s kept, without it %+.1f to %+.1f ps" $name $new_low $new_high]
+      break
+    }
+    set low $new_low
+    set high $new_high
+    utl::info FLW 927 [format "post-CTS: %s taken out, port registers from %+.1f to %+.1f ps" $name $low $high]
+  }
+} else {
+  set root [$block findInst clkbuf_regs_0_clk]
+  for {set count 0} {$root ne "NULL" && $count < 4} {incr count} {
+    set worst [expr {max(abs($low), abs($high))}]
+    set input [[$root findITerm A] getNet]
+    lassign [$root getLocation] x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$input getName] \
+      -load_pins [get_pins clkbuf_regs_0_clk/A] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name delaybuf_port_$count -net_name clknet_delay_port_$count
+    lassign [port_spread $port_regs] new_low new_high
+    if {max(abs($new_low), abs($new_high)) >= $worst} {
+      set added [[[$root findITerm A] getNet] getITerms]
+      foreach pin $added {
+        if {[$pin isOutputSignal]} {
+          bypass_buffer $block [$pin getInst]
+        }
+      }
+      lassign [port_spread $port_regs] low high
+      utl::info FLW 926 [format "post-CTS: no buffer added above the register tree, with it %+.1f to %+.1f ps" $new_low $new_high]
+      break
+    }
+    set low $new_low
+    set high $new_high
+    utl::info FLW 927 [format "post-CTS: a buffer added above the register tree, port registers from %+.1f to %+.1f ps" $low $high]
+  }
+}
+utl::info FLW 925 [format "post-CTS: %d port registers from %+.1f to %+.1f ps of the mean" \
+  [dict size $port_regs] $low $high]
 
 # ==============================================================================
 # Constraints and repair

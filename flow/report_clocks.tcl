@@ -35,7 +35,7 @@ proc instance_of {pin} {
 }
 
 set port_regs [dict create]
-foreach {direction ports} {from {cov_valid cov_last cov_data[*] dose_ready} to {cov_ready dose_valid dose_last dose_data[*]}} {
+foreach {direction ports} {from {cov_valid cov_last cov_data[*] dose_ready scan_in[*]} to {cov_ready dose_valid dose_last dose_data[*] scan_out[*]}} {
   foreach path [find_timing_paths -$direction [get_ports $ports] -path_delay max \
                   -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [get_property $path [expr {$direction eq "from" ? "endpoint" : "startpoint"}]]

@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # Each fault must be caught: a ping bank turned, a dose bank moved onto its
-# neighbour, a west pin moved north, one gap blockage removed, one chain cut
-# short and one cell taken off VDD.
+# neighbour, the second weight bank moved up against the first, a west pin
+# moved north, one gap blockage removed, one chain cut short and one cell
+# taken off VDD.
 read_db $::env(PEC_DB)
 set block [ord::get_db_block]
 
@@ -18,6 +19,12 @@ lassign [$dose getLocation] x y
 $dose setPlacementStatus PLACED
 $dose setLocation [expr {$x - 13000}] $y
 $dose setPlacementStatus FIRM
+
+set weight [$block findInst u_weight_bank1/u_ram]
+lassign [$weight getLocation] x y
+$weight setPlacementStatus PLACED
+$weight setLocation $x [expr {$y + 1080}]
+$weight setPlacementStatus FIRM
 
 set pin [lindex [[$block findBTerm rst_n] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
