@@ -6,31 +6,25 @@
 # Usage: eco.sh ORFS-COMMAND...
 # The repair runs in a session of its own (flow/eco.tcl). If it changed any
 # net, flow/eco_route.tcl routes them. When the router stops on a pin without
-# access point (DRT-1231), the pin is listed and the route runs again from the
-# repaired database, at most three times.
+# access point (DRT-1231), the route runs once more from the repaired
+# database with every wire taken off.
 
 set -euo pipefail
 out=$PEC_ECO_OUT
 logs=$PEC_ECO_LOGS
-rm -f "$out/5_route.odb" "$out/eco_repaired.odb" "$out/eco_blocked_pins.txt"
+rm -f "$out/5_route.odb" "$out/eco_repaired.odb"
 
 "$@" RUN_SCRIPT="$PEC_FLOW/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco run
 if [ -f "$out/5_route.odb" ]; then
   exit 0
 fi
 
-for attempt in 1 2 3; do
-  if "$@" RUN_SCRIPT="$PEC_FLOW/eco_route.tcl" RUN_LOG_NAME_STEM=5_5_eco_route_$attempt run; then
-    exit 0
-  fi
-  blocked=$(grep -oE 'ERROR DRT-1231\] Pin [^ ]+ does not have access point' \
-              "$logs/5_5_eco_route_$attempt.log" | awk '{print $4}' || true)
-  if [ -z "$blocked" ]; then
-    echo "eco: detailed routing stopped without DRT-1231, log $logs/5_5_eco_route_$attempt.log" >&2
-    exit 1
-  fi
-  echo "eco: attempt $attempt stopped on blocked pins: $blocked"
-  printf '%s\n' "$blocked" >> "$out/eco_blocked_pins.txt"
-done
-echo "eco: detailed routing stopped on blocked pins three times" >&2
-exit 1
+if "$@" RUN_SCRIPT="$PEC_FLOW/eco_route.tcl" RUN_LOG_NAME_STEM=5_5_eco_route run; then
+  exit 0
+fi
+if ! grep -q 'ERROR DRT-1231' "$logs/5_5_eco_route.log"; then
+  echo "eco: detailed routing stopped without DRT-1231, log $logs/5_5_eco_route.log" >&2
+  exit 1
+fi
+echo "eco: detailed routing stopped on a pin without access point; every wire is routed again"
+PEC_ECO_FULL=1 "$@" RUN_SCRIPT="$PEC_FLOW/eco_route.tcl" RUN_LOG_NAME_STEM=5_6_eco_route_full run

@@ -3,11 +3,12 @@
 # ==============================================================================
 
 # Reads the repaired database of flow/eco.tcl, in which every changed net has
-# lost its wires and kept its global route. The router can stop on a pin
-# without access point (DRT-1231) on a net that the repair did not touch
-# (second ECO run of flow run 17). flow/eco.sh then lists the pins that it
-# named, and this script, run again, takes the wires off every signal net of
-# those pins' instances before it routes.
+# lost its wires and kept its global route, and routes it. The router can
+# stop on a pin without access point (DRT-1231) on a net that the repair did
+# not touch: on flow run 17's database it did so twice, the second time on a
+# new pin once the nets of the first were cleared. flow/eco.sh then runs
+# this script again with PEC_ECO_FULL set, and every wire is taken off, so
+# that the whole design is routed again from its global routes.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -16,27 +17,14 @@ read_db $out_dir/eco_repaired.odb
 set block [ord::get_db_block]
 
 set cleared 0
-if {[file exists $out_dir/eco_blocked_pins.txt]} {
-  set file [open $out_dir/eco_blocked_pins.txt]
-  set names [split [string trim [read $file]] "\n"]
-  close $file
-  foreach name $names {
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 961 "eco route: no instance for the blocked pin $name"
-    }
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
+if {[info exists ::env(PEC_ECO_FULL)] && $::env(PEC_ECO_FULL) eq "1"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  utl::info FLW 962 "eco route: [llength $names] blocked pins named, $cleared nets on their instances cleared"
+  utl::info FLW 962 "eco route: every wire taken off, $cleared nets to route again"
 }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
