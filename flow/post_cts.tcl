@@ -234,16 +234,17 @@ proc port_registers {} {
   set found [dict create]
   # The scan ports count as well: sign-off times them in the functional mode
   # too, and found the ends of the chains among its 266 port registers where
-  # this list, without them, found 204 (flow run 17).
-  foreach {direction ports} {from {cov_valid cov_last cov_data[*] dose_ready scan_in[*]}
-                             to   {cov_ready dose_valid dose_last dose_data[*] scan_out[*]}} {
-    foreach path [find_timing_paths -$direction [get_ports $ports] -path_delay max \
-                    -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      set pin [get_property $path [expr {$direction eq "from" ? "endpoint" : "startpoint"}]]
-      if {![get_property $pin is_port]} {
-        set name [get_full_name $pin]
-        dict set found [string range $name 0 [expr {[string last / $name] - 1}]] 1
-      }
+  # this list, without them, found 204 (flow run 17). The registers are those
+  # of the ports' whole fan-in and fan-out: the worst path of each port alone
+  # missed u_ingest/ready_q, which feeds cov_ready beside the reset
+  # synchronizer and arrived 63.8 ps before the mean at sign-off (flow run 19).
+  set pins [concat \
+    [get_fanout -flat -endpoints_only -from [get_ports {cov_valid cov_last cov_data[*] dose_ready scan_in[*]}]] \
+    [get_fanin -flat -startpoints_only -to [get_ports {cov_ready dose_valid dose_last dose_data[*] scan_out[*]}]]]
+  foreach pin $pins {
+    if {![get_property $pin is_port]} {
+      set name [get_full_name $pin]
+      dict set found [string range $name 0 [expr {[string last / $name] - 1}]] 1
     }
   }
   return $found
@@ -355,8 +356,9 @@ utl::info FLW 925 [format "post-CTS: %d port registers from %+.1f to %+.1f ps of
   [dict size $port_regs] $low $high]
 
 # Sign-off reads the routed tree a few ps apart from this estimate, so the
-# registers are brought to within 36 ps of the mean here, against its 44.4.
-set port_target 36.0
+# registers are brought to within 32 ps of the mean here, against its 44.4:
+# a dose_data register estimated at +42.5 ps read +44.5 ps at FF (flow run 19).
+set port_target 32.0
 
 # The port registers are spread over more than twice that: on the first tree
 # of this outline from -27.4 to +32.3 ps, and on the first with the scan ends

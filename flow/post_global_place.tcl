@@ -74,3 +74,40 @@ for {set index $repeaters} {$index >= 1} {incr index -1} {
 }
 utl::info FLW 932 [format "post-placement: scan_mode buffered at the pin, at %.1f, %.1f um and by %d repeaters over %.0f um" \
   $load_x $load_y $repeaters $length]
+
+# ==============================================================================
+# Port buffers at their pins
+# ==============================================================================
+
+# The global placer draws each port buffer towards its loads. The buffer of
+# dose_ready stood 120 um from its pin, in the center channel, so the port
+# drove the whole wire (112.8 ps, 0.23 ns of slew at the slow corner), and
+# the input paths from it missed setup by 17.3 ps at sign-off (flow run 19).
+# Every buffer that buffer_ports gave a data port is moved to the core edge
+# beside its pin; legalization follows, and the repairs buffer the wire from
+# the port buffer to the logic.
+set core [$block getCoreArea]
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match "BUF*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  if {$pin_x - [$core xMin] < [$core xMax] - $pin_x} {
+    set x [$core xMin]
+  } else {
+    set x [expr {[$core xMax] - $width}]
+  }
+  set y [expr {min(max($pin_y - [[$inst getMaster] getHeight] / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  incr moved_buffers
+}
+utl::info FLW 934 "post-placement: $moved_buffers port buffers moved beside their pins"

@@ -34,16 +34,16 @@ proc instance_of {pin} {
   return [string range $name 0 [expr {[string last / $name] - 1}]]
 }
 
+# Registers on port paths: the whole fan-out of the clk input ports and the
+# whole fan-in of its output ports, scan ports included.
 set port_regs [dict create]
-foreach {direction ports} {from {cov_valid cov_last cov_data[*] dose_ready scan_in[*]} to {cov_ready dose_valid dose_last dose_data[*] scan_out[*]}} {
-  foreach path [find_timing_paths -$direction [get_ports $ports] -path_delay max \
-                  -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_property $path [expr {$direction eq "from" ? "endpoint" : "startpoint"}]]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    dict set port_regs [instance_of $pin] 1
+foreach pin [concat \
+    [get_fanout -flat -endpoints_only -from [get_ports {cov_valid cov_last cov_data[*] dose_ready scan_in[*]}]] \
+    [get_fanin -flat -startpoints_only -to [get_ports {cov_ready dose_valid dose_last dose_data[*] scan_out[*]}]]] {
+  if {[get_property $pin is_port]} {
+    continue
   }
+  dict set port_regs [instance_of $pin] 1
 }
 
 lassign [::clock_arrival::measure clk] name pins means

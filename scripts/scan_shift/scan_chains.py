@@ -198,6 +198,23 @@ def trace(args):
 # The kit ships typical RVT models only. Every other threshold flavour used by
 # the netlist gets a renamed copy of the same module, and the primitives are
 # written once.
+# The kit's models have no delay, so in a netlist with a clock tree every
+# flop samples in the same time step, ordered only by the number of buffers
+# on its clock path: a flop one buffer deeper than the flop before it on its
+# chain then took that flop's new value (chains 14 and 21 of the routed
+# database of flow run 19, whose hold checks in the shift mode pass at
+# sign-off). Each flop's output therefore changes 20 ps after its clock edge,
+# and the clock gates keep no delay, so the clocks still arrive together.
+# Hold timing is left to sign-off.
+CLOCK_TO_OUTPUT_PS = 20
+
+
+def flop_delay(block):
+    if "altos_dff (" not in block:
+        return block
+    return re.sub(r"\bbuf \((Q|QN), ", rf"buf #({CLOCK_TO_OUTPUT_PS}) (\1, ", block)
+
+
 def cells(args):
     netlist_text = Path(args.netlist).read_text()
     used = set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", netlist_text, re.M))
@@ -219,7 +236,7 @@ def cells(args):
         if base not in modules:
             missing.append(cell)
             continue
-        output.append(f"module {cell}{modules[base]}")
+        output.append(f"module {cell}{flop_delay(modules[base])}")
     output.append("`endcelldefine")
     Path(args.out).write_text("\n\n".join(output) + "\n")
 
