@@ -483,8 +483,11 @@ Clock     Port  Period, func  Period, shift  Setup uncertainty  Hold uncertainty
 ========  ====  ============  =============  =================  ================
 
 One clock tree serves the flops and the SRAM clock pins of the ``clk``
-domain. The registers on port paths are kept within 30 ps of the mean clock
-arrival.
+domain. The registers on port paths, those of the ports' whole fan-in and
+fan-out with the scan ports' included, are to arrive within 30 ps of the
+mean clock arrival of all registers; the clock-tree script balances them to
+32 ps on its estimate, and sign-off holds them to 5% of the period
+(44.4 ps) at every corner.
 
 Two bundles cross between the domains, each on a free-running four-phase
 handshake. The request and the acknowledge each pass through ``pec_sync``,

@@ -41,10 +41,18 @@ Run  Stage               Setup WNS   Setup TNS     Hold WNS    Overflow      DRC
 15   clock tree, ports   +0.3 ps     n/a           +1.0 ps     n/a           not routed  9,667 um2   Grid, Outline and Port Clocks
 16   global route        -37.1 ps    -40.3 ps      -2.3 ps     0             not routed  10,155 um2  Grid, Outline and Port Clocks
 17   routed, sign-off    -9.0 ps     -13.6 ps      -1.6 ps     0             1           10,155 um2  Grid, Outline and Port Clocks
+18   ECO on run 17       +12.7 ps    0             +1.7 ps     n/a           stopped     n/a         ECO on the Path to GDS
+19   routed, sign-off    -17.3 ps    -83.6 ps      +3.2 ps     0             0           9,964 um2   ECO on the Path to GDS
+20   routed, sign-off    +9.2 ps     0             +4.2 ps     0             0           9,962 um2   Sign-off from a Clean Checkout
 ===  ==================  ==========  ============  ==========  ============  ==========  ==========  =============================
 
 [1] The floorplan's repair with wire-load estimates found no setup
 violation, which says little, so no synthesis slack is listed.
+
+Run 18's figures are the ECO stage's estimate after its repair; its
+detailed routing stopped on DRT-1231. Run 19 is ``make signoff`` from a clean
+checkout with the ECO stage on the path to GDS, and run 20 the same on
+commit 51e092a in one command; their figures are sign-off's.
 
 Runs 14 to 17 are on the 243 x 162 um outline with the M7 straps and the
 port-register balancing (commit 1c10950). Run 16's setup is the gate's, which
@@ -62,7 +70,7 @@ inputs in another folder gave the same netlist and the same databases
 through detailed placement (equal hashes of every stage's database), so the
 runs repeat at 8 threads.
 
-``runs/signoff.csv`` is written by ``signoff run --record`` (on flow run 17)
+``runs/signoff.csv`` is written by ``signoff run --record`` (on flow run 20)
 and holds the figures that sign-off's check ``record`` compares with.
 
 2 Commands and times
@@ -78,11 +86,13 @@ Command                     Time      Does
 ``make floorplan``          2.0 min   outline, macros, blockages, scan swap, taps, grid
 ``make place``              7.5 min   stitching, pins, placement, timing report, picture
 ``make cts``                5.6 min   tree, SRAM buffers, split nets, port balancing, repair
-``make route``              37 min    global route and repair (14 min), gate, detailed route
-``make eco``                24 min    repair on the routed mean; both runs stopped in detailed route
-``make final``              5.2 min   fill, ``6_final.odb``, report, GDS, picture
-``make signoff``            23 min    stages through ``final``, the full sign-off (run 17,
-                                      6 threads) and ``scripts/signoff_all.sh``
+``make route``              38 min    global route and repair (9 min), gate, detailed route
+                                      (32 min, 26 GB, run 20)
+``make eco``                24 min    repair on the routed mean and one detailed route
+                                      (run 20); a second, full route if the first stops
+``make final``              4.5 min   fill, ``6_final.odb``, report, GDS, picture
+``make signoff``            15 min    the full sign-off and ``scripts/signoff_all.sh``, after
+                                      the stages through ``final``
 ``make check-floorplan``    1.5 min   floorplan and settings against the plan
 ``make flow-checks``        1.5 min   names, check_setup, macros, legality, supplies
 ``make flow-early``         3.5 min   ``flow-checks`` and the early sign-off

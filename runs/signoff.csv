@@ -1,15 +1,15 @@
 name,figure,value
 pec_engine,bench_tile_cycles,1895
-pec_engine,cell_area_um2,10022.4
+pec_engine,cell_area_um2,9961.67
 pec_engine,core_area_um2,39366
 pec_engine,die_area_um2,40422.8
 pec_engine,excepted_endpoints,102
 pec_engine,exceptions,12
-pec_engine,hold_slack_ns,-0.001554
+pec_engine,hold_slack_ns,0.004158
 pec_engine,max_delays_ns,0.88888
 pec_engine,period_ns,0.88888
-pec_engine,power_mw,70.0724
-pec_engine,setup_slack_ns,-0.00896
+pec_engine,power_mw,69.9209
+pec_engine,setup_slack_ns,0.009171
 pec_engine,synth_cells,63650
 pec_engine,timed_endpoints,41865
-pec_engine,wire_length_um,425058
+pec_engine,wire_length_um,397441

@@ -12,63 +12,66 @@ SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks, for
 
 ![Routed layout](runs/route_layout.png)
 
-The design is not signed off. It has been taken through routing, GDS and
-the full sign-off run on the 243 x 162 um outline (flow run 17), which ends
-in SIGNOFF OPEN: 23 checks pass, and the misses of routing, drc, slack,
-clocks and electrical below all stand in `signoff/pending` with their
-figures.
+The design is signed off. One `make signoff` in a clean checkout (flow run
+20, commit 51e092a, `runs/10_clean_signoff.rst`) built it to GDS and ran
+`signoff run signoff/pec_engine.toml` in both modes and at all three
+corners, and the project's own checks: every check of the layout passed,
+and the run failed only on two rows of `signoff/pending` whose misses it had
+closed and on the check `record`, which held its better figures against
+those of run 17. With the two rows taken out, `signoff run
+signoff/pec_engine.toml -j 8 --record` on the same database ended in
+SIGNOFF PASS, 28 checks passed, and wrote `runs/signoff.csv`. The
+specification's own 30 ps for the port registers, tighter than sign-off's
+limit, is still missed at SS (see Status).
 RTL freeze is declared at commit 8dfa7e2 (the `dose_last` reset); from then
 on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
 The targets of the specification are compared with the latest results in the
-following table. The layout figures come from flow run 17 and its sign-off
-run (`runs/08_grid_outline_clocks.rst`), the bench figures from `make ci`,
-both on commit 1c10950.
+following table. The layout figures come from flow run 20 and its sign-off
+run, the bench figures from the same sign-off run and `make ci`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 888.88 ps, slack at least 0 | -9.0 ps on `cov_ready`, -4.6 ps on `cov_data[1]` (open) | sign-off, flow run 17 |
-| Hold at FF | slack at least 0 | -1.6 ps on 3 SRAM write-data pins (open) | sign-off, flow run 17 |
-| Setup at TT | slack at least 0 | +57.5 ps | sign-off, flow run 17 |
-| Port registers against the mean clock arrival | 44.4 ps at every corner | 100.7 ps at SS, 62.1 at TT, 44.1 at FF (open) | sign-off, flow run 17 |
-| Clock-pin slew at TT | 60 ps | 62.2 ps on 1 of 9,893 pins (open) | sign-off, flow run 17 |
-| Data slew | 320 ps | 375.2 ps on 7 pins: the reset synchronizers' bypass muxes on rst_n and the ingest clock root (open) | sign-off, flow run 17 |
-| IR drop | 3% per rail | pass | sign-off, flow run 17 |
-| Power | none | 70.1 mW on the workload, macro estimates included | sign-off, flow run 17 |
-| Router markers and DRC | none | 1 M4 spacing marker at a weight bank pin, 6 M6.W.2 markers over the macros (open) | sign-off, flow run 17 |
-| LVS, equivalence, RTL match, gate-level bench | pass | pass | sign-off, flow run 17 |
+| Core clock, setup at SS | 888.88 ps, slack at least 0 | +9.2 ps (`dose_ready` to `u_output/dose_data[67]`) | sign-off, flow run 20 |
+| Hold at SS, TT, FF | slack at least 0 | +6.1, +5.7, +4.2 ps | sign-off, flow run 20 |
+| Setup at TT, FF | slack at least 0 | +104.2, +147.1 ps | sign-off, flow run 20 |
+| Shift mode | slack at least 0 | setup +564.3 ps, hold +4.2 ps | sign-off, flow run 20 |
+| Port registers against the mean clock arrival | 44.4 ps at every corner (sign-off); 30 ps (specification) | 35.6 ps at SS, 30.0 at TT, 27.6 at FF: sign-off's limit met, the specification's 30 ps missed at SS | sign-off, flow run 20 |
+| Clock-pin slew at TT | 60 ps | 49.2 ps | sign-off, flow run 20 |
+| Data slew | 320 ps | 270.7 ps | sign-off, flow run 20 |
+| IR drop | 3% per rail | 1.70% on VDD and on VSS | sign-off, flow run 20 |
+| Power | none | 69.9 mW on the workload, 47.3 mW of it the macro estimates | sign-off, flow run 20 |
+| Router markers and DRC | none | 0 and 0 | sign-off, flow run 20 |
+| LVS, equivalence, RTL match, gate-level bench | pass | pass (20 of 20 gate-level runs) | sign-off, flow run 20 |
 | Four-term tile | 2,800 cycles | 1,895 cycles | bench `+test=workload` |
-| Term loop, SRAM read to dependent write | 20 cycles | 16 cycles | `make term-loop` |
+| Term loop, SRAM read to dependent write | 20 cycles | 16 cycles | `make term-loop`, flow run 20 |
 | Bit-exact against the model | every case | 10 bench runs pass, 27 vector cases | `make bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
-| Line and branch coverage | 90% | 100% of 654 lines and 285 branches, two exclusions with reasons | `signoff run --only coverage` |
-| Standard cells | about 50,000 (limit 100,000) | 63,650 at synthesis | sign-off, flow run 17 |
-| SLVT share | at most 32% of cells | 8,746 of 67,267 placed cells, 13.0% | `make check-floorplan`, flow run 14 |
-| Outline | 3:2 rectangle, 47% starting utilization | 243 x 162 um core (die 246.24 x 164.16 um), 46.9% at synthesis, 48.9% placed | `make check-floorplan`, flow run 14 |
-| Signal layers | M1 to M7, M8 and M9 for power | no net above M7, supplies on M9 | sign-off routing, flow run 17 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off, flow run 20 |
+| Line and branch coverage | 90% | 100% of 654 lines and 285 branches, two exclusions with reasons | sign-off, flow run 20 |
+| Standard cells | about 50,000 (limit 100,000) | 63,650 at synthesis, 59,913 routed without buffers and ties | sign-off, flow run 20 |
+| SLVT share | at most 32% of cells | 13.1% | `make check-floorplan` |
+| Outline | 3:2 rectangle, 47% starting utilization | 243 x 162 um core (die 246.24 x 164.16 um), 46.9% at synthesis, 50.6% routed | `make check-floorplan`, flow run 20 |
+| Signal layers | M1 to M7, M8 and M9 for power | no net above M7, supplies on M9 | sign-off, flow run 20 |
 | Pin edges | coverage and APB west, dose east | all 349 signal pins on their edge | `make check-floorplan` |
-| Scan | every flop but the synchronizers, at most 400 a chain | 9,883 scan flops in 32 chains of 83 to 317 | `make check-floorplan`, `make scan-shift` |
+| Scan | every flop but the synchronizers, at most 400 a chain | 9,883 scan flops in 32 chains of 83 to 319; shift passes on the final netlist | `make check-floorplan`, `scripts/signoff_all.sh` |
 
 ## Status
 
 Closed: the reference model and its vectors, the full RTL at eight lanes
 (the specification, Section 7.1, says why eight), the testbench with ten
 runs, mutants and full coverage, the term loop, the outline at 47%, the
-power grid (IR drop passes), scan stitching and the scan shift and
-four-state simulations, and the sign-off checks of function, logic,
-structure, crossings, LVS, power and constraints.
+power grid, scan stitching and the scan shift and four-state simulations,
+the clock tree with the SRAMs and port registers on the register tree, the
+ECO stage on the routed database, and every check of sign-off.
 
-Open, each in `signoff/pending` with its figure: two setup endpoints and
-three hold endpoints of a few ps; the port registers of the ingest clock
-gate's tree (100.7 ps against 44.4 ps); one clock pin and seven data pins
-over their slew limits; one router marker where the stacked weight banks
-abut; six M6 width markers from the macro grids' stacks. The ECO stage
-that is to close the timing misses on the routed database (`make eco`)
-stopped in detailed routing in both of its runs (the second on a pin
-without access point) and is not on the path to GDS. `runs/08_grid_outline_clocks.rst` gives the causes and the next
-changes. Four weaknesses of the bench stand in `signoff/pending` as well.
+Open: the specification's 30 ps for the port registers is missed at SS
+(35.6 ps; sign-off's 44.4 ps is met); hold margins are 4.2 to 6.1 ps, less
+than a flat top may need; the hand-off views (Liberty and LEF abstracts)
+have no make target. The 30 ps miss and four weaknesses of the bench
+stand in `signoff/pending`. The run records in `runs/` give the causes and the
+changes of each run.
 
 ## Test command
 
@@ -84,9 +87,10 @@ floorplan check. It ends with a line 'N passed, N failed'.
 `make signoff` builds the design to GDS and then runs
 `signoff run signoff/pec_engine.toml` in every mode and corner, followed by
 the project's own checks (`scripts/signoff_all.sh`: term loop, floorplan
-check, scan shift on the final netlist, four-state run). `.ci/run` installs
-what is missing and calls it with an empty HOME. It takes about 20 minutes on
-8 threads.
+check, scan shift on the final netlist, four-state run). It took 102 minutes
+on 8 threads from a clean checkout (flow run 20), with about 26 GB at its
+peak in detailed routing. `.ci/run` installs what is missing and calls
+`make ci` with an empty HOME; it takes about 24 minutes on 8 threads.
 
 ## Tools
 
