@@ -25,7 +25,7 @@ ORFS           = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  NUM_CORES=$(FLOW_THREADS)
 OPENROAD       = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place place-report cts route eco final final-report signoff \
+.PHONY: synth floorplan place place-report cts route eco final final-report signoff views \
         check-floorplan flow-checks flow-early cell-count
 
 # ==============================================================================
@@ -110,6 +110,21 @@ final-report:
 	  env PEC_DB=$(abspath $(FLOW_ECO)/6_final.odb) PEC_REPORTS=$(abspath $(FLOW_ECO_REPORTS)) \
 	  QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/report_route.tcl) \
 	  RUN_LOG_NAME_STEM=route_report run
+
+# The hand-off views: GDS, netlist, SPEF and SDC of the final database, and a
+# Liberty view for each corner, each written in a session of its own, with
+# the LEF abstract.
+FLOW_VIEWS := $(FLOW_WORK)/views
+
+views: final
+	@mkdir -p $(FLOW_VIEWS)
+	cp $(FLOW_ECO)/6_final.gds $(FLOW_ECO)/6_final.v $(FLOW_ECO)/6_final.spef $(FLOW_ECO)/6_final.sdc $(FLOW_VIEWS)/
+	@for corner in slow fast; do \
+	  env PEC_VIEWS=$(abspath $(FLOW_VIEWS)) \
+	    $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) \
+	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	@ls -l $(FLOW_VIEWS)
 
 # ==============================================================================
 # Checks

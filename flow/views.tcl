@@ -1,0 +1,46 @@
+# ==============================================================================
+# views.tcl : timing and physical abstract of the final database, one corner
+# ==============================================================================
+
+# Run once for each corner, in a session of its own (CORNERS holds one name):
+# with several corners loaded, the fast view gets the slow corner's
+# clock-to-output, which would hide hold misses at the top (signoff help
+# closing). The SDC is the final one without set_driving_cell, since
+# write_timing_model counts the input driver into every arc.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set corner [lindex $::env(CORNERS) 0]
+set out_dir $::env(PEC_VIEWS)
+file mkdir $out_dir
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+set source [open $::env(RESULTS_DIR)/6_final.sdc]
+set sdc [open $out_dir/pec_engine_views.sdc w]
+set dropped 0
+foreach line [split [read $source] "\n"] {
+  if {[string match "set_driving_cell*" [string trim $line]]} {
+    incr dropped
+    continue
+  }
+  puts $sdc $line
+}
+close $source
+close $sdc
+if {$dropped == 0} {
+  utl::error FLW 971 "views: the final SDC has no set_driving_cell to leave out"
+}
+read_sdc $out_dir/pec_engine_views.sdc
+set_propagated_clock [all_clocks]
+# The model includes the source latency, which is the top's to add.
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -scene $corner $out_dir/pec_engine_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/pec_engine.lef
+}
+utl::info FLW 972 "views: pec_engine_$corner.lib written to $out_dir"

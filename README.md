@@ -68,8 +68,7 @@ ECO stage on the routed database, and every check of sign-off.
 
 Open: the specification's 30 ps for the port registers is missed at SS
 (35.6 ps; sign-off's 44.4 ps is met); hold margins are 4.2 to 6.1 ps, less
-than a flat top may need; the hand-off views (Liberty and LEF abstracts)
-have no make target. The 30 ps miss and four weaknesses of the bench
+than a flat top may need. The 30 ps miss and four weaknesses of the bench
 stand in `signoff/pending`. The run records in `runs/` give the causes and the
 changes of each run.
 
@@ -90,7 +89,14 @@ the project's own checks (`scripts/signoff_all.sh`: term loop, floorplan
 check, scan shift on the final netlist, four-state run). It took 102 minutes
 on 8 threads from a clean checkout (flow run 20), with about 26 GB at its
 peak in detailed routing. `.ci/run` installs what is missing and calls
-`make ci` with an empty HOME; it takes about 24 minutes on 8 threads.
+`make ci` with an empty HOME; it takes about 20 minutes on 8 threads.
+
+`make views` writes the hand-off views of the final database to
+`build/flow/views`: GDS, netlist, SPEF and SDC, a Liberty view for each of
+the slow and fast corners (each in a session of its own, from the final SDC
+without its input driving cell, source latency 0) and the LEF abstract. On
+flow run 20 it took 80 seconds. The views rest on the SRAMs' typical-only
+abstract models, so their timing through the macros is an estimate.
 
 ## Tools
 
