@@ -22,18 +22,25 @@ Section 9.1). The ports and registers are specified in
 ``make views`` builds the hand-off views from the routed database into
 ``build/views/``, as listed in the following table.
 
-============  ========================  ================================
-View          File                      Corner or mode
-============  ========================  ================================
-Layout        ``pec_engine.gds``        all corners
-Abstract      ``pec_engine.lef``        all corners
-Timing model  ``pec_engine_ss.lib``     SS, 0.63 V, 100 C
-Timing model  ``pec_engine_ff.lib``     FF, 0.77 V, 0 C
-Netlist       ``pec_engine.v``          final, with scan chains
-Parasitics    ``pec_engine.spef``       extracted from the routed layout
-Constraints   ``pec_engine_func.sdc``   ``func``
-Constraints   ``pec_engine_shift.sdc``  ``shift``
-============  ========================  ================================
+============  =========================  ================================
+View          File                       Corner or mode
+============  =========================  ================================
+Layout        ``pec_engine.gds``         all corners
+Abstract      ``pec_engine.lef``         all corners
+Timing model  ``pec_engine_ss.lib``      SS, 0.63 V, 100 C
+Timing model  ``pec_engine_ff.lib``      FF, 0.77 V, 0 C
+Netlist       ``pec_engine.v``           final, with scan chains
+Parasitics    ``pec_engine.spef``        extracted from the routed layout
+Constraints   ``pec_engine_func.sdc``    ``func``
+Constraints   ``pec_engine_shift.sdc``   ``shift``
+Constraints   ``pec_engine_common.sdc``  both modes, sourced by the two
+============  =========================  ================================
+
+Each Liberty view is written in a session of its own, with only its corner
+loaded, from the final SDC without its input driving cell and with a source
+latency of 0. The constraints count the port budgets from the mean clock
+arrival through ``at_mean_arrival``, which ``pec_engine_common.sdc`` sources
+from the installed sign-off command (``/opt/signoff/sdc.tcl``).
 
 A gate-level simulation of the netlist needs the SRAM models
 ``tb/models/fakeram_256x128.v`` and ``tb/models/fakeram_256x64.v`` from the

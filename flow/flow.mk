@@ -111,14 +111,18 @@ final-report:
 	  QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/report_route.tcl) \
 	  RUN_LOG_NAME_STEM=route_report run
 
-# The hand-off views: GDS, netlist, SPEF and SDC of the final database, and a
-# Liberty view for each corner, each written in a session of its own, with
-# the LEF abstract.
-FLOW_VIEWS := $(FLOW_WORK)/views
+# The hand-off views (doc/integration.rst, Views): GDS, netlist and SPEF of
+# the final database, the constraints of both modes, a Liberty view for each
+# corner, each written in a session of its own, and the LEF abstract.
+FLOW_VIEWS := build/views
 
 views: final
 	@mkdir -p $(FLOW_VIEWS)
-	cp $(FLOW_ECO)/6_final.gds $(FLOW_ECO)/6_final.v $(FLOW_ECO)/6_final.spef $(FLOW_ECO)/6_final.sdc $(FLOW_VIEWS)/
+	cp $(FLOW_ECO)/6_final.gds $(FLOW_VIEWS)/pec_engine.gds
+	cp $(FLOW_ECO)/6_final.v $(FLOW_VIEWS)/pec_engine.v
+	cp $(FLOW_ECO)/6_final.spef $(FLOW_VIEWS)/pec_engine.spef
+	cp constraints/pec_engine_func.sdc constraints/pec_engine_shift.sdc \
+	  constraints/pec_engine_common.sdc $(FLOW_VIEWS)/
 	@for corner in slow fast; do \
 	  env PEC_VIEWS=$(abspath $(FLOW_VIEWS)) \
 	    $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) \

@@ -20,7 +20,7 @@ source $::env(LAYER_PARASITICS_FILE)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set source [open $::env(RESULTS_DIR)/6_final.sdc]
-set sdc [open $out_dir/pec_engine_views.sdc w]
+set sdc [open $::env(RESULTS_DIR)/6_final_views.sdc w]
 set dropped 0
 foreach line [split [read $source] "\n"] {
   if {[string match "set_driving_cell*" [string trim $line]]} {
@@ -34,13 +34,14 @@ close $sdc
 if {$dropped == 0} {
   utl::error FLW 971 "views: the final SDC has no set_driving_cell to leave out"
 }
-read_sdc $out_dir/pec_engine_views.sdc
+read_sdc $::env(RESULTS_DIR)/6_final_views.sdc
 set_propagated_clock [all_clocks]
 # The model includes the source latency, which is the top's to add.
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $out_dir/pec_engine_$corner.lib
+set name [dict get {slow ss fast ff} $corner]
+write_timing_model -scene $corner $out_dir/pec_engine_$name.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/pec_engine.lef
 }
-utl::info FLW 972 "views: pec_engine_$corner.lib written to $out_dir"
+utl::info FLW 972 "views: pec_engine_$name.lib written to $out_dir"

@@ -155,7 +155,7 @@ between neighbouring flops or from a scan input, with 4 to 6 ps beyond the
   block inside a top is 4 to 6 ps worse flat than alone, so a top that
   times this block flat may see hold misses.
 * ``make views``, added after this run, wrote its hand-off views from the
-  run's final database in 80 s (``dose_valid`` clock-to-output 740 ps in the
+  run's final database in 69 s (``dose_valid`` clock-to-output 740 ps in the
   slow view and 459 ps in the fast one, clock network included); no top has
   read them yet.
 

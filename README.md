@@ -92,10 +92,10 @@ peak in detailed routing. `.ci/run` installs what is missing and calls
 `make ci` with an empty HOME; it takes about 20 minutes on 8 threads.
 
 `make views` writes the hand-off views of the final database to
-`build/flow/views`: GDS, netlist, SPEF and SDC, a Liberty view for each of
-the slow and fast corners (each in a session of its own, from the final SDC
-without its input driving cell, source latency 0) and the LEF abstract. On
-flow run 20 it took 80 seconds. The views rest on the SRAMs' typical-only
+`build/views` (`doc/integration.rst`, Views): GDS, netlist, SPEF, the SDC of
+both modes, a Liberty view for each of the SS and FF corners, each written
+in a session of its own, and the LEF abstract. On flow run 20's database it
+took about 70 seconds. The views rest on the SRAMs' typical-only
 abstract models, so their timing through the macros is an estimate.
 
 ## Tools
