@@ -97,3 +97,10 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.8 }
 [[goal]]
 figure = "bench_tile_cycles"    # four-term tile, first input to last output
 max    = 2800
+
+# The RTL-freeze outline: a 246.24 x 164.16 um die around a 243 x 162 um
+# core, 3:2 at 47% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min    = 40422
+max    = 40423
