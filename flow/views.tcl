@@ -40,6 +40,38 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set name [dict get {slow ss fast ff} $corner]
+
+# Clock insertion delay from each clock pin to its registers, for the
+# integration notes: the mean of the registers' arrivals (each midway between
+# early and late), the earliest early and the latest late arrival. SRAM clock
+# pins and clock gates are left out.
+report_worst_slack -max -digits 1
+set rows [open $out_dir/pec_engine_clocks_$name.csv w]
+foreach clock {clk pclk} {
+  set sum 0.0
+  set count 0
+  set earliest 1e9
+  set latest -1e9
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram_* $cell] || [string match ICG* $cell]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set late  [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+    set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
+    set sum [expr {$sum + ($late + $early) / 2.0}]
+    incr count
+    set earliest [expr {min($earliest, $early)}]
+    set latest   [expr {max($latest, $late)}]
+  }
+  if {$count == 0} {
+    utl::error FLW 975 "views: no register of $clock"
+  }
+  puts $rows [format "%s,%s,%.1f,%.1f,%.1f,%d" $name $clock \
+    [expr {$sum / $count * 1e12}] [expr {$earliest * 1e12}] [expr {$latest * 1e12}] $count]
+}
+close $rows
 write_timing_model -scene $corner $out_dir/pec_engine_$name.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/pec_engine.lef
