@@ -15,7 +15,7 @@ with errors and mode changes, and budgets), worked concrete cases through it
 and recomputed its budgets. Every finding is fixed in the design.
 
 The findings are listed in the following table. Bench runs are those of
-``pec_engine_tb`` (``doc/specification.rst``, Section 10.2), and sign-off
+``pec_engine_tb`` (pec_engine Design Specification, Section 10.2), and sign-off
 checks are named by their group and check.
 
 +-----+----------------+---------------------------+----------+-------------------------+-----------------------+

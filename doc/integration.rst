@@ -12,9 +12,8 @@ pec_engine Integration Notes
 ``pec_engine`` is a flat ASAP7 hard macro that corrects the exposure dose of
 one writing stripe. The data-path ASIC places eight copies. The outline is a
 3:2 rectangle, wider than tall, fixed at RTL freeze, and the LEF gives its
-size. Its derivation is in the design specification (``doc/specification.rst``,
-Section 9.1). The ports and registers are specified in
-``doc/interface.rst``.
+size. Its derivation is in the pec_engine Design Specification, Section 9.1. The
+ports and registers are specified in the pec_engine Interface Specification.
 
 2 Views
 =======
@@ -96,8 +95,8 @@ as a short tile and flagged.
 5 Port budgets
 ==============
 
-The budgets of every port are given with the ports in ``doc/interface.rst``,
-Section 1. They count from the mean clock arrival at the port registers, with
+The budgets of every port are given with the ports in the pec_engine
+Interface Specification, Section 1. They count from the mean clock arrival at the port registers, with
 a minimum delay of 0, a BUFx2_ASAP7_75t_L driving every input and 10 fF on
 every output. The coverage budget covers the route from the rasterizer across
 the die, and the ASIC must deliver the coverage port within it.

@@ -13,7 +13,7 @@ pec_engine Interface Specification
 corrected dose on a valid/ready output and is configured through a 32-bit APB
 port. The coverage and dose ports run on ``clk``, the APB port on ``pclk``,
 and the two clocks are asynchronous. The arithmetic behind the dose values is
-given in the design specification (``doc/specification.rst``, Section 2).
+given in the pec_engine Design Specification, Section 2.
 
 The ports are listed by interface in the following table. The budget is the
 delay outside the block, set as the maximum input or output delay against the

@@ -20,7 +20,7 @@ The engine is one flat ASAP7 hard macro with the top module and sign-off level
 ``pec_engine``. It is closed at 1.125 GHz (888.88 ps) at SS, 0.63 V, 100 C,
 with hold also checked at FF. It contains about 50,000 standard cells and
 eight single-port SRAM macros. The ports and registers are specified in the
-interface specification (``doc/interface.rst``).
+pec_engine Interface Specification.
 
 The block has the units of the following table, each one module in its own
 file. The data path is eight lanes wide (``LANES`` in ``rtl/pec_pkg.sv``), so
