@@ -485,9 +485,13 @@ Clock     Port  Period, func  Period, shift  Setup uncertainty  Hold uncertainty
 One clock tree serves the flops and the SRAM clock pins of the ``clk``
 domain. The registers on port paths, those of the ports' whole fan-in and
 fan-out with the scan ports' included, are to arrive within 30 ps of the
-mean clock arrival of all registers; the clock-tree script balances them to
-32 ps on its estimate, and sign-off holds them to 5% of the period
-(44.4 ps) at every corner.
+mean clock arrival of all registers at every corner. The clock-tree script
+balances them to 32 ps on its estimate. The ECO stage then brings them to
+26 ps on the extracted routed database at SS and FF, by sizing up the tree
+buffers above late branches and by moving single registers to a nearby leaf
+net of the same clock gate, and leaves the rest of the 30 ps to the routing
+of the changed clock nets. Sign-off holds them to 5% of the period (44.4 ps)
+at every corner.
 
 Two bundles cross between the domains, each on a free-running four-phase
 handshake. The request and the acknowledge each pass through ``pec_sync``,

@@ -85,6 +85,13 @@ set places_before [inst_places $block]
 
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Port registers on the routed slow corner (flow/eco_ports.tcl): the goal of
+# 26 ps leaves 4 ps of the specification's 30 ps to the routing of the
+# changed clock nets.
+source $::env(PEC_FLOW)/eco_ports.tcl
+eco_speed_branches 26.0 12
+eco_balance_ports 26.0 25.0 32
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
 # Clock pins: sign-off holds their slew to 60 ps at the typical corner, and
@@ -185,7 +192,9 @@ proc clock_slew_repair {limit} {
 }
 clock_slew_repair 63.0
 
-repair_timing -hold -hold_margin 5 -verbose
+# Hold at the block's edge reads 4 to 6 ps worse in flat timing of a top than
+# in the block alone (signoff help closing), so the block keeps 9 ps.
+repair_timing -hold -hold_margin 9 -verbose
 repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
 
 # Only new and resized cells move in legalization (signoff help closing):

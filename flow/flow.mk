@@ -25,7 +25,7 @@ ORFS           = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  NUM_CORES=$(FLOW_THREADS)
 OPENROAD       = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place place-report cts route eco final final-report signoff views \
+.PHONY: synth floorplan place place-report cts route eco final final-report signoff views port-arrival \
         check-floorplan flow-checks flow-early cell-count
 
 # ==============================================================================
@@ -49,7 +49,7 @@ GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CO
                    constraints/pec_engine_func.sdc constraints/pec_engine_common.sdc
 GATE_INPUTS      = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/route_gate.tcl
 DRT_INPUTS       = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_CONFIG)
-ECO_INPUTS       = $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) flow/eco.sh flow/eco.tcl flow/eco_route.tcl \
+ECO_INPUTS       = $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) flow/eco.sh flow/eco.tcl flow/eco_ports.tcl flow/eco_route.tcl \
                    flow/extract_spef.tcl flow/set_rc.tcl flow/pec_engine_flow.sdc \
                    constraints/pec_engine_func.sdc constraints/pec_engine_common.sdc
 FINAL_INPUTS     = $(FLOW_ECO)/5_route.odb $(FLOW_ECO)/5_route.sdc $(FLOW_CONFIG) flow/set_rc.tcl
@@ -111,23 +111,34 @@ final-report:
 	  QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/report_route.tcl) \
 	  RUN_LOG_NAME_STEM=route_report run
 
-# The hand-off views (doc/integration.rst, Views): GDS, netlist and SPEF of
-# the final database, the constraints of both modes, a Liberty view for each
-# corner, each written in a session of its own, and the LEF abstract.
+# The hand-off views (integration notes, Views): GDS, netlist and SPEF of the
+# final database, the constraints of both modes resolved on it, a Liberty view
+# for each corner, each written in a session of its own, the clock insertion
+# delays, and the LEF abstract.
 FLOW_VIEWS := build/views
 
 views: final
 	@mkdir -p $(FLOW_VIEWS)
+	rm -f $(FLOW_VIEWS)/*
 	cp $(FLOW_ECO)/6_final.gds $(FLOW_VIEWS)/pec_engine.gds
 	cp $(FLOW_ECO)/6_final.v $(FLOW_VIEWS)/pec_engine.v
 	cp $(FLOW_ECO)/6_final.spef $(FLOW_VIEWS)/pec_engine.spef
-	cp constraints/pec_engine_func.sdc constraints/pec_engine_shift.sdc \
-	  constraints/pec_engine_common.sdc $(FLOW_VIEWS)/
+	@for mode in func shift; do \
+	  for step in write check; do \
+	    env PEC_VIEWS=$(abspath $(FLOW_VIEWS)) PEC_MODE=$$mode PEC_STEP=$$step \
+	      $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
+	      RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$step run || exit 1; \
+	  done; \
+	done
 	@for corner in slow fast; do \
 	  env PEC_VIEWS=$(abspath $(FLOW_VIEWS)) \
 	    $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
+	@{ echo "corner,clock,mean_ps,earliest_ps,latest_ps,registers"; \
+	   cat $(FLOW_VIEWS)/pec_engine_clocks_ss.csv $(FLOW_VIEWS)/pec_engine_clocks_ff.csv; } \
+	  > $(FLOW_VIEWS)/pec_engine_clocks.csv
+	rm -f $(FLOW_VIEWS)/pec_engine_clocks_ss.csv $(FLOW_VIEWS)/pec_engine_clocks_ff.csv
 	@ls -l $(FLOW_VIEWS)
 
 # ==============================================================================
@@ -147,6 +158,12 @@ flow-checks: place
 	    $(ORFS) RUN_SCRIPT=$(abspath flow/check_flow.tcl) RUN_LOG_NAME_STEM=check_flow_$$mode run \
 	    || exit 1; \
 	done
+
+# Port registers against the mean clock arrival at SS, TT and FF, on the
+# final database with its extracted parasitics (specification, Clocks).
+port-arrival:
+	bash scripts/port_arrival/run.sh $(FLOW_ECO)/6_final.odb $(FLOW_ECO)/6_final.spef build/port_arrival \
+	  $(ORFS) FLOW_VARIANT=eco
 
 flow-early: flow-checks
 	signoff run $(FLOW_SIGNOFF) --early $(FLOW_PLACED) -j $(FLOW_THREADS)

@@ -120,3 +120,15 @@ reason = "the APB reset enters a three-flop reset synchronizer, which asserts an
 scheme = "reset"
 from   = ["u_apb_reset_sync.stage[2]"]
 reason = "the synchronized APB reset is taken into clk by the two-flop u_prst_sync, whose output clears the core's copies of ENABLE and CONFIG_VALID (specification, Resets)"
+
+# ==============================================================================
+# Faults of the project's own checks
+# ==============================================================================
+
+# The register of dose_valid hung on the clk port's net, ahead of the tree
+[[fault]]
+name    = "port_register_early"
+needs   = ["build/flow/results/asap7/pec_engine/eco/6_final.odb", "build/flow/results/asap7/pec_engine/eco/6_final.spef"]
+build   = "env PEC_DB=build/flow/results/asap7/pec_engine/eco/6_final.odb PEC_SPOILED_DB=build/flow/results/asap7/pec_engine/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit scripts/port_arrival/spoil.tcl"
+command = "make --no-print-directory port-arrival FLOW_THREADS=4"
+says    = "PORT_ARRIVAL FAIL"
