@@ -41,10 +41,17 @@ set_clock_latency -source 0 [all_clocks]
 
 set name [dict get {slow ss fast ff} $corner]
 
+write_timing_model -scene $corner $out_dir/pec_engine_$name.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/pec_engine.lef
+}
+
 # Clock insertion delay from each clock pin to its registers, for the
 # integration notes: the mean of the registers' arrivals (each midway between
-# early and late), the earliest early and the latest late arrival. SRAM clock
-# pins and clock gates are left out.
+# early and late), the earliest early and the latest late arrival, without
+# SRAM clock pins and clock gates. It is measured after the model is written,
+# because a model written after a timing update took the OCV derates into its
+# clock-to-output arcs (5 to 29 ps later at SS).
 report_worst_slack -max -digits 1
 set rows [open $out_dir/pec_engine_clocks_$name.csv w]
 foreach clock {clk pclk} {
@@ -72,8 +79,4 @@ foreach clock {clk pclk} {
     [expr {$sum / $count * 1e12}] [expr {$earliest * 1e12}] [expr {$latest * 1e12}] $count]
 }
 close $rows
-write_timing_model -scene $corner $out_dir/pec_engine_$name.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/pec_engine.lef
-}
 utl::info FLW 972 "views: pec_engine_$name.lib written to $out_dir"
