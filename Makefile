@@ -64,3 +64,19 @@ scan-shift: place
 
 four-state:
 	bash scripts/four_state/run.sh build/scanx/four_state/real
+
+# -----------------------------------------------------------------------------
+# Integration check of the hand-off views
+# -----------------------------------------------------------------------------
+
+.PHONY: views-check views-check-bad
+
+# Eight copies at a top, from build/views alone
+views-check:
+	FLOW_HOME=$(FLOW_HOME) bash scripts/views_check/run.sh
+
+# The same check on a copy of the views with one fault (BAD=pin or port),
+# which passes only if the check fails on that fault
+BAD ?= pin
+views-check-bad:
+	FLOW_HOME=$(FLOW_HOME) bash scripts/views_check/bad_views.sh $(BAD)

@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# =============================================================================
+# bad_views.sh : views check on a copy of the views with one fault
+# =============================================================================
+
+# pin:  cov_valid moved by half an M4 pitch in the LEF, off its track
+# port: cov_valid left out of the SS Liberty view
+# Exits 0 only if the check fails, and fails for that fault.
+
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+kind=${1:?usage: bad_views.sh pin|port}
+views=${VIEWS_DIR:-build/views}
+bad=build/views_bad_$kind
+out=build/views_check_bad_$kind
+
+rm -rf "$bad"
+mkdir -p "$bad"
+for file in "$views"/*; do
+  ln -s "$(realpath "$file")" "$bad/$(basename "$file")"
+done
+
+case $kind in
+  pin)
+    file=pec_engine.lef
+    expected='DRT-0073'
+    ;;
+  port)
+    file=pec_engine_ss.lib
+    expected='block pins without a top port: u_stripe0/cov_valid'
+    ;;
+  *)
+    echo "unknown fault $kind"
+    exit 2
+    ;;
+esac
+rm "$bad/$file"
+python3 - "$kind" "$views/$file" "$bad/$file" <<'EOF' || exit 2
+import re
+import sys
+
+kind, source, target = sys.argv[1:]
+text = open(source).read()
+if kind == "pin":
+    pattern = r"(  PIN cov_valid\n(?:.*\n)*?\s+RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;)"
+    match = re.search(pattern, text)
+    if not match:
+        sys.exit(f"no cov_valid rectangle in {source}")
+    x1, y1, x2, y2 = (float(value) for value in match.group(2, 3, 4, 5))
+    moved = f"{x1:g} {y1 + 0.024:.3f} {x2:g} {y2 + 0.024:.3f}"
+    text = text[:match.start(2)] + moved + text[match.end(5):]
+    print(f"{target}: cov_valid at y {y1:.3f} to {y2:.3f} moved to {moved}")
+else:
+    match = re.search(r'\n    pin\("cov_valid"\) \{.*?\n    \}\n', text, re.S)
+    if not match:
+        sys.exit(f"no cov_valid pin in {source}")
+    text = text[:match.start()] + "\n" + text[match.end():]
+    print(f"{target}: pin cov_valid left out")
+open(target, "w").write(text)
+EOF
+
+VIEWS_DIR=$bad CHECK_DIR=$out bash scripts/views_check/run.sh > "$out.log" 2>&1
+status=$?
+grep -E "^(VIEWS_CHECK|  FAIL)" "$out.log"
+if [ $status -eq 0 ] || ! tail -n 1 "$out.log" | grep -q '^VIEWS_CHECK FAIL' || ! grep -q "$expected" "$out.log"; then
+  echo "BAD_VIEWS $kind: the check did not fail on '$expected', see $out.log"
+  exit 1
+fi
+echo "BAD_VIEWS $kind: the check failed as it must, see $out.log"

@@ -1,0 +1,352 @@
+#!/usr/bin/env python3
+# =============================================================================
+# summary.py : figures and verdict of the views check
+# =============================================================================
+
+import csv
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ("ss", "ff")
+CHECKS = ("setup", "hold")
+INTERFACES = ("cov_in", "cov_ready", "dose_out", "dose_ready", "apb_in", "apb_out", "scan_in", "scan_out")
+
+# Load interpolation of the views' output tables between 5.76 and 11.52 fF,
+# and the rounding of the reports
+TABLE_ALLOWANCE = 2.0
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+
+
+def read(path):
+    if not path.is_file():
+        fail(f"missing {path}")
+        return ""
+    return path.read_text()
+
+
+def line_value(text, pattern, what):
+    match = re.search(pattern, text, re.M)
+    if not match:
+        fail(f"no {what} in the report")
+    return match
+
+
+# -----------------------------------------------------------------------------
+# Sessions
+# -----------------------------------------------------------------------------
+
+def sessions(out):
+    names = ["top_physical"]
+    for corner in CORNERS:
+        names += [f"top_timing_{corner}_ideal", f"top_timing_{corner}_routed",
+                  f"block_timing_{corner}_block", f"block_timing_{corner}_nominal"]
+    rows = []
+    for name in names:
+        status = read(out / f"{name}.status").strip()
+        log = read(out / f"{name}.log")
+        if status != "0":
+            fail(f"session {name} exited with {status or 'no status'}")
+        match = line_value(log, rf"^views_check session {name} seconds (\S+) peak_kb (\d+)$", f"time of {name}")
+        if match:
+            rows.append((name, float(match.group(1)), int(match.group(2)) / 1024.0))
+        for line in log.splitlines():
+            if line.startswith("VIEWS_CHECK FAIL"):
+                fail(line[len("VIEWS_CHECK FAIL "):])
+    return rows
+
+
+# -----------------------------------------------------------------------------
+# Physical top
+# -----------------------------------------------------------------------------
+
+def physical(out):
+    log = read(out / "top_physical.log")
+    lines = []
+    link = line_value(log, r"^views_check link instances (\d+) pins (\d+) ports (\d+)$", "link line")
+    if link:
+        lines.append(f"link        {link.group(1)} copies, {link.group(2)} block pins on {link.group(3)} top ports")
+    straps = {}
+    for net in ("VSS", "VDD"):
+        match = line_value(log, rf"^views_check straps {net} M9 width (\S+) pitch (\S+) offset (\S+) edge (\S+) count (\d+)",
+                           f"{net} strap line")
+        if match:
+            straps[net] = match.groups()
+    if len(straps) == 2:
+        width, pitch = straps["VSS"][0], straps["VSS"][1]
+        lines.append(f"M9 straps   width {float(width):.3f} um, pitch {float(pitch):.3f} um for each net, "
+                     f"first centres {float(straps['VSS'][2]):.3f} um (VSS) and {float(straps['VDD'][2]):.3f} um (VDD) "
+                     f"from the block's west edge, {straps['VSS'][4]} VSS and {straps['VDD'][4]} VDD")
+    placement = line_value(log, r"^views_check placement check_placement clean halos (\d+) halo (\S+) die (\S+) x (\S+)$",
+                           "placement line")
+    if placement:
+        lines.append(f"placement   check_placement clean, {placement.group(1)} halos of {float(placement.group(2)):.2f} um "
+                     f"inside the die and apart, die {placement.group(3)} x {placement.group(4)} um")
+    grid = line_value(log, r"^views_check grid supply_pins (\d+) connected (\d+) m9_offset (\S+) m8_offset (\S+)$",
+                      "supply pin count")
+    for net in ("VDD", "VSS"):
+        line_value(log, rf"^views_check grid check_power_grid {net} clean$", f"check_power_grid of {net}")
+    if grid:
+        if grid.group(1) != grid.group(2):
+            fail(f"{int(grid.group(1)) - int(grid.group(2))} supply pins unconnected")
+        lines.append(f"grid        {grid.group(2)} of {grid.group(1)} supply pins under a strap of their net, "
+                     f"check_power_grid clean on VDD and VSS")
+    no_access = line_value(log, r"^#macroNoAp\s+= (\d+)$", "pin access summary")
+    access = line_value(log, r"^#macroGenAp\s+= (\d+)$", "access point count")
+    if no_access and access:
+        if int(no_access.group(1)) != 0:
+            fail(f"{no_access.group(1)} block pins without access point")
+        lines.append(f"pin access  {access.group(1)} access points, {no_access.group(1)} block pins without")
+    table = log.split("Final congestion report:")
+    if len(table) < 2:
+        fail("no final congestion report of the global route")
+    else:
+        total = line_value(table[-1], r"^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$",
+                           "Total row of the congestion report")
+        if total:
+            overflow = int(total.group(3))
+            if overflow:
+                fail(f"global route overflow {overflow}")
+            lines.append(f"route       overflow {overflow} (horizontal {total.group(1)}, vertical {total.group(2)})")
+    line_value(log, r"^views_check route written ", "route result")
+    return lines
+
+
+# -----------------------------------------------------------------------------
+# Slack reports
+# -----------------------------------------------------------------------------
+
+SLACK_LINES = (r"^Group\s+Slack$", r"^-+$", r"^$",
+               r"^\[WARNING STA-1010\] No common period was found between clocks clk and pclk\.$")
+
+
+def slacks(path, label, corner):
+    found = {}
+    section = None
+    for line in read(path).splitlines():
+        line = line.rstrip()
+        header = re.match(r"^== (\w+) (\w+) (\w+) (\w+)$", line)
+        value = re.match(r"^(\w+)\s+(-?\d+\.\d+)$", line)
+        if header:
+            section = header.groups()
+            if section[:2] != (label, corner):
+                fail(f"{path.name}: section {line} out of place")
+        elif value and section and value.group(1) == section[2]:
+            if section in found:
+                fail(f"{path.name}: two slacks in {' '.join(section)}")
+            found[section] = float(value.group(2))
+        elif not any(re.match(pattern, line) for pattern in SLACK_LINES):
+            fail(f"{path.name}: unparsed line '{line}'")
+    table = {}
+    for interface in INTERFACES:
+        for check in CHECKS:
+            key = (label, corner, interface, check)
+            if key not in found:
+                fail(f"{path.name}: no slack for {interface} {check}")
+            else:
+                table[(interface, check)] = found[key]
+    return table
+
+
+def sections(path):
+    parts = {}
+    name = None
+    for line in read(path).splitlines():
+        header = re.match(r"^== \w+ \w+ (\w+) (\w+)$", line)
+        if header:
+            name = header.groups()
+            parts[name] = []
+        elif name:
+            parts[name].append(line)
+    return parts
+
+
+def network_delays(lines):
+    return [float(match.group(1)) for line in lines
+            if (match := re.match(r"^\s+(-?\d+\.\d+)\s+-?\d+\.\d+\s+clock network delay \(propagated\)$", line))]
+
+
+def terms(path, means, corner):
+    """Reference distance r and output hold spread h of each row."""
+    parts = sections(path)
+    result = {}
+    for interface in INTERFACES:
+        for check in CHECKS:
+            lines = parts.get((interface, check))
+            if not lines:
+                fail(f"{path.name}: no path of {interface} {check}")
+                continue
+            text = "\n".join(lines)
+            start = re.search(r"^Startpoint: \S+ \(input port clocked by (\w+)\)$", text, re.M)
+            end = re.search(r"^Endpoint: (\S+) \(output port clocked by (\w+)\)$", text, re.M)
+            delays = network_delays(lines)
+            arrival = re.search(r"^\s+(-?\d+\.\d+)\s+data arrival time$", text, re.M)
+            if start and len(delays) == 2:
+                clock, reference = start.group(1), delays[0]
+            elif end and len(delays) == 2:
+                clock, reference = end.group(2), delays[1]
+            else:
+                fail(f"{path.name}: unparsed path of {interface} {check}")
+                continue
+            if (corner, clock) not in means:
+                fail(f"no mean insertion delay of {clock} at {corner}")
+                continue
+            r = abs(reference - means[(corner, clock)])
+            h = 0.0
+            if end and check == "hold":
+                latest = re.search(rf"^{re.escape(end.group(1))} \(output\)\s+-?\d+\.\d+\s+(-?\d+\.\d+)\s+-?\d+\.\d+ \((?:MET|VIOLATED)\)$",
+                                   "\n".join(parts.get((interface, "latest"), [])), re.M)
+                if not latest or not arrival:
+                    fail(f"{path.name}: no latest arrival at {end.group(1)}")
+                    continue
+                h = float(latest.group(1)) - float(arrival.group(1))
+            result[(interface, check)] = (r, h)
+    return result
+
+
+def clock_means(views):
+    means = {}
+    path = views / "pec_engine_clocks.csv"
+    if not path.is_file():
+        fail(f"missing {path}")
+        return means
+    with path.open() as handle:
+        for row in csv.DictReader(handle):
+            try:
+                means[(row["corner"], row["clock"])] = float(row["mean_ps"])
+            except (KeyError, ValueError):
+                fail(f"unparsed row in {path.name}: {row}")
+    for corner in CORNERS:
+        for clock in ("clk", "pclk"):
+            if (corner, clock) not in means:
+                fail(f"{path.name} has no {corner} row for {clock}")
+    return means
+
+
+def tied_outputs(views):
+    """Output bits that the block's netlist drives from a tie cell."""
+    netlist = read(views / "pec_engine.v")
+    outputs = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s+)?(\w+);", netlist, re.M))
+    if not outputs:
+        fail("no output ports in pec_engine.v")
+    tied = set()
+    for net in re.findall(r"^\s*TIE(?:LO|HI)\w*\s+\S+\s+\(\.[LH]\(([^)]+)\)\);", netlist, re.M):
+        if re.sub(r"\[\d+\]$", "", net) in outputs:
+            tied.add(net)
+    return tied
+
+
+def worst(out, corner, tied):
+    log = read(out / f"top_timing_{corner}_routed.log")
+    match = line_value(log, rf"^views_check routed {corner} worst setup (-?\S+) hold (-?\S+)$", f"worst top slack at {corner}")
+    if not match:
+        return None
+    setup, hold = float(match.group(1)), float(match.group(2))
+    if setup < 0 or hold < 0:
+        fail(f"negative top slack at {corner}: setup {setup:.2f} ps, hold {hold:.2f} ps")
+
+    # The top may leave untimed only the resets, which it holds false, and the
+    # outputs that the block ties to a constant, which have no arc in a view.
+    report = read(out / f"top_{corner}_routed.check_setup")
+    counts = {"reset": 0, "tied": 0}
+    kind = None
+    for line in report.splitlines():
+        if re.match(r"^Warning: There are \d+ input ports missing set_input_delay\.$", line):
+            kind = "inputs"
+        elif re.match(r"^Warning: There are \d+ unconstrained endpoints\.$", line):
+            kind = "endpoints"
+        elif line.startswith("  ") and kind == "inputs":
+            if line.strip() not in ("clk", "pclk", "rst_n", "presetn"):
+                fail(f"top input {line.strip()} has no input delay at {corner}")
+        elif line.startswith("  ") and kind == "endpoints":
+            name = line.strip()
+            stripe = re.match(r"^stripe\d+_(.+)$", name)
+            if re.match(r"^u_stripe\d+/(rst_n|presetn)$", name):
+                counts["reset"] += 1
+            elif stripe and stripe.group(1) in tied:
+                counts["tied"] += 1
+            else:
+                fail(f"top endpoint {name} unconstrained at {corner}")
+        elif line.strip():
+            fail(f"top_{corner}_routed.check_setup: unparsed line '{line}'")
+    return setup, hold, counts
+
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+def main():
+    out, views = Path(sys.argv[1]), Path(sys.argv[2])
+    runs = sessions(out)
+    lines = physical(out)
+    means = clock_means(views)
+    tied = tied_outputs(views)
+
+    print()
+    for line in lines:
+        print(f"  {line}")
+    if tied:
+        print(f"  tied        outputs driven by a tie cell in pec_engine.v, without arcs in the views: "
+              f"{' '.join(sorted(tied, key=lambda name: (len(name), name)))}")
+
+    print()
+    print("  Slack in ps: top (routed top), block (flat, own constraints), diff = top - block;")
+    print("  ideal (top, ideal wires and edges), nominal (flat, no derates or drivers),")
+    print("  views = ideal - nominal, tol = r + h + 2 (r: reference clock to mean, h: output hold spread)")
+    print()
+    header = f"  {'corner':6} {'check':5} {'interface':10} {'top':>9} {'block':>9} {'diff':>9}   " \
+             f"{'ideal':>9} {'nominal':>9} {'views':>8} {'tol':>6}"
+    print(header)
+    for corner in CORNERS:
+        routed = slacks(out / f"top_{corner}_routed.slack", "routed", corner)
+        ideal = slacks(out / f"top_{corner}_ideal.slack", "ideal", corner)
+        block = slacks(out / f"block_{corner}_block.slack", "block", corner)
+        nominal = slacks(out / f"block_{corner}_nominal.slack", "nominal", corner)
+        bounds = terms(out / f"block_{corner}_nominal.paths", means, corner) if means else {}
+        for check in CHECKS:
+            for interface in INTERFACES:
+                key = (interface, check)
+                if not all(key in table for table in (routed, ideal, block, nominal, bounds)):
+                    continue
+                r, h = bounds[key]
+                tolerance = r + h + TABLE_ALLOWANCE
+                views_error = ideal[key] - nominal[key]
+                mark = ""
+                if abs(views_error) > tolerance:
+                    mark = "  FAIL views"
+                    fail(f"{corner} {interface} {check}: views differ by {views_error:.2f} ps, tolerance {tolerance:.2f} ps")
+                if routed[key] < 0:
+                    mark += "  FAIL top slack"
+                    fail(f"{corner} {interface} {check}: top slack {routed[key]:.2f} ps")
+                print(f"  {corner:6} {check:5} {interface:10} {routed[key]:9.2f} {block[key]:9.2f} "
+                      f"{routed[key] - block[key]:9.2f}   {ideal[key]:9.2f} {nominal[key]:9.2f} "
+                      f"{views_error:8.2f} {tolerance:6.2f}{mark}")
+        figures = worst(out, corner, tied)
+        if figures:
+            print(f"  {corner:6} worst top slack of every path: setup {figures[0]:.2f} ps, hold {figures[1]:.2f} ps; "
+                  f"untimed: {figures[2]['reset']} reset pins, {figures[2]['tied']} outputs tied in the netlist")
+
+    print()
+    total = sum(seconds for _, seconds, _ in runs)
+    for name, seconds, memory in runs:
+        print(f"  session {name:28} {seconds:7.1f} s {memory:7.0f} MB")
+    print(f"  sessions together {total:.0f} s")
+    print()
+    for message in failures:
+        print(f"  FAIL {message}")
+    print("VIEWS_CHECK FAIL" if failures else "VIEWS_CHECK PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"VIEWS_CHECK FAIL summary: {type(error).__name__}: {error}")
+        sys.exit(1)
