@@ -3,10 +3,6 @@
 # bad_views.sh : views check on a copy of the views with one fault
 # =============================================================================
 
-# pin:  cov_valid moved by half an M4 pitch in the LEF, off its track
-# port: cov_valid left out of the SS Liberty view
-# Exits 0 only if the check fails, and fails for that fault.
-
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -21,12 +17,15 @@ for file in "$views"/*; do
   ln -s "$(realpath "$file")" "$bad/$(basename "$file")"
 done
 
+# The faulty file replaces its link
 case $kind in
   pin)
+    # cov_valid half an M4 pitch off its track
     file=pec_engine.lef
     expected='DRT-0073'
     ;;
   port)
+    # cov_valid left out of the SS view
     file=pec_engine_ss.lib
     expected='block pins without a top port: u_stripe0/cov_valid'
     ;;
@@ -60,6 +59,7 @@ else:
 open(target, "w").write(text)
 EOF
 
+# The fault must fail the check, and for its own reason
 VIEWS_DIR=$bad CHECK_DIR=$out bash scripts/views_check/run.sh > "$out.log" 2>&1
 status=$?
 grep -E "^(VIEWS_CHECK|  FAIL)" "$out.log"
