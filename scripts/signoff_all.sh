@@ -27,7 +27,7 @@ step() {
     failed=$((failed + 1))
     echo "FAIL  $name, log $log_dir/$name.log"
   fi
-  grep -E '^SIGNOFF|^figures:|^(TERM_LOOP|SCAN_SHIFT|FOUR_STATE|PORT_ARRIVAL) |^(clk|pclk) |^check_floorplan|^(FAIL|OPEN) ' "$log_dir/$name.log" | tail -n 40
+  grep -E '^SIGNOFF|^figures:|^(TERM_LOOP|SCAN_SHIFT|FOUR_STATE|PORT_ARRIVAL|VIEWS_CHECK|BAD_VIEWS) |^(clk|pclk) |^check_floorplan|^(FAIL|OPEN) ' "$log_dir/$name.log" | tail -n 40
 }
 
 step signoff         signoff run signoff/pec_engine.toml -j "$jobs"
@@ -36,6 +36,10 @@ step check-floorplan make --no-print-directory check-floorplan FLOW_THREADS="$jo
 step scan-shift      env PEC_DB="$results/6_final.odb" bash scripts/scan_shift/run.sh build/scanx/shift_final
 step four-state      bash scripts/four_state/run.sh build/scanx/four_state/final
 step port-arrival    make --no-print-directory port-arrival FLOW_THREADS=4
+step views           make --no-print-directory views FLOW_THREADS="$jobs"
+step views-check     make --no-print-directory views-check
+step views-bad-pin   make --no-print-directory views-check-bad BAD=pin
+step views-bad-port  make --no-print-directory views-check-bad BAD=port
 
 echo
 echo "$passed passed, $failed failed"
