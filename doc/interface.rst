@@ -77,7 +77,9 @@ is 0, every input is driven by a BUFx2_ASAP7_75t_L and every output drives
 The scan budgets are a percentage of the clock period, in both modes. In the
 ``shift`` mode every port has a budget of 50% of the 10 ns shift period.
 
-Every output comes from a flop. ``cov_ready`` and ``dose_valid`` are each
+Every output comes from a flop, except the ``apb_prdata`` bits that no
+register defines (17, 19 to 21, 23 to 27, 29 and 31), which synthesis ties
+low and which therefore have no timing arc. ``cov_ready`` and ``dose_valid`` are each
 ANDed with a copy of the synchronized core reset, and ``apb_pready`` with the
 synchronized APB reset. The coverage inputs go straight into flops.
 ``dose_ready`` drives the load enable of the dose port register and the pop of

@@ -244,7 +244,21 @@ variation of its clock and data paths and by its driving cells, up to
 The top's wires and port drivers cost 4 to 20 ps on each stripe's own ports
 and 3.3 to 3.5 ns on the shared APB inputs.
 
-4.4 Untimed at the top
+4.4 Fix
+-------
+
+``flow/views.tcl`` had been given the measurement of the clock insertion
+delays ahead of ``write_timing_model``, and that measurement updates the
+timing with the OCV derates loaded. The model written after it took the
+late derate into its clock-to-output arcs (5% of a 400 to 570 ps arc is the
+shift seen). The insertion delays are now measured after the model is
+written (commit 8c04dbe). On the views of flow run 21, written so, every
+row was within its tolerance, the worst top slack was +16.35 ps of setup at
+SS (``cov_ready``) and +20.87 ps of hold at FF (``scan_in``), and the run
+ended in ``VIEWS_CHECK PASS`` in 2.6 minutes. The release run's figures are
+in its own record.
+
+4.5 Untimed at the top
 ----------------------
 
 The resets are held false at the top, since they are synchronized inside the
@@ -252,8 +266,8 @@ block, and its bound on them runs from its own pins. Eleven bits of
 ``apb_prdata`` (17, 19 to 21, 23 to 27, 29 and 31) are driven by TIELO cells
 in ``pec_engine.v``. Neither view has an arc for them, so 88 top outputs are
 untimed. The check accepts these two kinds only and fails on any other
-untimed endpoint. The interface specification's Ports section says that every
-output comes from a flop, which these bits do not.
+untimed endpoint. The interface specification's Ports section names these bits as the only
+outputs that do not come from a flop.
 
 5 Bad input
 ===========
