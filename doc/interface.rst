@@ -448,7 +448,10 @@ until ENABLE is written 1 and that configuration has been captured.
 
 The first status record captured after the APB reset only sets the reference
 for the events. Events carried by later records are counted, so a tile in
-progress that completes later increments TILES from 0 to 1.
+progress that completes later increments TILES from 0 to 1. An event that
+occurs at least two pclk cycles before edge P is never counted after the
+reset, because the record that carries it is either captured before the
+registers take their reset values or is the first record after the reset.
 
 8.4 Both resets
 ---------------

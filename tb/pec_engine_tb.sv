@@ -1743,6 +1743,43 @@ module pec_engine_tb;
       events_long  = 0;
     endtask
 
+    // A core reset of 4 and then 6 clk cycles is swept in 0.43 ns steps across
+    // a whole status transfer. With a status hold of about 20 cycles or less,
+    // the marked record goes out while the APB side is still acknowledging the
+    // record that the reset cut, so the APB side misses it and compares the
+    // next record with the old reference.
+    static task automatic status_hold_sweep();
+      logic [31:0] data;
+      int          polls;
+      for (int length = 4; length <= 6; length += 2) begin
+        for (int step = 0; step < 150; step++) begin
+          void'(queue_tile(plan_random(1, model_ratio, 0, "one-word tile cut in the hold sweep", 1)));
+          polls = 0;
+          do begin
+            apb_read(ADDR_ERROR, data);
+            polls++;
+          end while (data[0] !== 1'b1 && polls < 100);
+          expect_true(data[0] === 1'b1, "reset", "SHORT_TILE of a one-word tile never arrived");
+          apb_write(ADDR_ERROR, 32'h0000_0001);
+          u_apb.idle_cycles(8);
+          #(0.43 * real'(step));
+          drive_core_reset(1'b0, 0.37);
+          wait_clk(3);
+          void'(core_reset_flush(1'b1));
+          wait_clk(length - 4);
+          drive_core_reset(1'b1, 0.61);
+          u_apb.idle_cycles(30);
+          apb_read_check(ADDR_ERROR, 32'h0000_0000,
+                         $sformatf("ERROR after a %0d-cycle core reset at step %0d of the hold sweep", length, step));
+          apb_read_check(ADDR_TILES, 32'(model_tiles),
+                         $sformatf("TILES after a %0d-cycle core reset at step %0d of the hold sweep", length, step));
+        end
+      end
+      events_tiles = 0;
+      events_short = 0;
+      events_long  = 0;
+    endtask
+
     // Core reset with scan_mode 1. The reset ports bypass the synchronizers,
     // so cov_ready falls with rst_n itself, between edges. The core then holds
     // no configuration until the handshake delivers it again.
@@ -1777,6 +1814,7 @@ module pec_engine_tb;
       core_reset_case(4, 0, 5, 1'b0, 20, 0.85, 3);
       status_reset_sweep();
       status_reset_fine_sweep();
+      status_hold_sweep();
       core_reset_test_mode();
       check_quiet("at the end of the core reset test");
     endtask
@@ -1990,6 +2028,46 @@ module pec_engine_tb;
       expect_true(both_held > 0, "reset", "no trial left two words of a tile in the skid buffer");
     endtask
 
+    // A SHORT_TILE event 25 to 55 ns ahead of an APB reset, in six phases of
+    // the free-running status transfer. An event at least two pclk cycles
+    // before edge P travels in a record that is captured before the reset, or
+    // in the first record after it, which only sets the reference. ERROR must
+    // therefore read 0, and TILES 1 for the tile that ends after the reset.
+    static task automatic apb_reset_first_record();
+      int      id;
+      realtime reset_time;
+
+      for (int phase = 0; phase < 6; phase++) begin
+        for (int lead = 25; lead <= 55; lead += 10) begin
+          configure(1, 50);
+          apb_write(ADDR_ERROR, 32'h0000_0003);
+          source_hold = 1'b1;
+          id = queue_tile(plan_random(1, 50, 0, $sformatf("one-word tile %0d ns ahead of an APB reset", lead), 1));
+          u_apb.align();
+          #(10.0 * real'(phase));
+          source_hold = 1'b0;
+          wait (tile_first_seen[id]);
+
+          // Assert between pclk edges
+          reset_time = tile_first_time[id] + real'(lead);
+          #(reset_time - $realtime);
+          if ($realtime - pclk_edge_time < 0.15 || $realtime - pclk_edge_time > PCLK_PERIOD_NS - 0.15)
+            #(0.3);
+          set_apb_reset(1'b0);
+          model_apb_reset();
+          repeat (5)
+            @(posedge pclk);
+          drive_apb_reset(1'b1, 0.5);
+
+          // The model sets SHORT_TILE when a short tile ends, but this
+          // tile's event came before the reset
+          wait_tile_done(id);
+          model_error = 2'b00;
+          check_quiet($sformatf("after an APB reset %0d ns behind a SHORT_TILE event, phase %0d", lead, phase));
+        end
+      end
+    endtask
+
     // APB reset with scan_mode 1. The registers leave the reset state at edge
     // Q itself, so a read set up before Q completes at Q + 1 with no wait
     // state and returns the reset value.
@@ -2036,6 +2114,7 @@ module pec_engine_tb;
       apb_reset_case(1, 1, 0, 2, 33, 0.80);
       apb_reset_case(2, 0, 6, 3, 250, 0.55);
       apb_reset_skid();
+      apb_reset_first_record();
       apb_reset_test_mode();
       check_quiet("at the end of the APB reset test");
     endtask
