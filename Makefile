@@ -8,7 +8,7 @@ SIGNOFF     ?= signoff
 CONFIG      := signoff/pec_engine.toml
 JOBS        ?= 8
 
-.PHONY: all test ci cases model-test bench mutants coverage term-loop
+.PHONY: all test ci cases model-test bench bench-faults mutants coverage term-loop
 
 all: test
 
@@ -28,6 +28,9 @@ model-test:
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff-bench
+
+bench-faults:
+	bash tb/faults/run.sh build/bench_faults
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff-mutants

@@ -28,12 +28,13 @@ step() {
     failures+=("$name")
     echo "FAIL  $name ($((SECONDS - start)) s), log $log_dir/$name.log"
   fi
-  grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF|^FIGURE|^figures:|^TERM_LOOP|passed, .* failed|^check_' "$log_dir/$name.log" | tail -n 25
+  grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF|^FIGURE|^figures:|^TERM_LOOP|^BENCH_FAULTS|passed, .* failed|^check_' "$log_dir/$name.log" | tail -n 25
 }
 
 # Model and bench
 step model-test   python3 model/test_model.py
 step signoff-bench signoff run signoff/pec_engine.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff-ci
+step bench-faults  bash tb/faults/run.sh build/bench_faults
 step term-loop    scripts/term_loop.sh build/term_loop
 
 # Flow through placement
