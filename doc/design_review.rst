@@ -182,12 +182,16 @@ check that covers it.
 |    |                | lost.                     |          |                         |                       |
 +----+----------------+---------------------------+----------+-------------------------+-----------------------+
 
-The bench check of C3 sweeps a core reset across 56 phases of a status
-transfer and finds no false event. It does not show the fault itself: with the
-64-cycle hold removed from a copy of ``pec_apb_regs``, the same sweep and 300
-further reset phases still passed, because zero-delay simulation captures the
-old record cleanly. The fix rests on the reasoning of the case, and the
-weakness is listed in ``signoff/pending``.
+The bench checks of C3 sweep core resets across a status transfer, among
+them resets of 4 and 6 cycles in 0.43 ns steps, and find no false event. On
+copies of ``pec_apb_regs`` they catch a hold cut to 20 cycles, and a hold of
+28 cycles when a ``pec_sync`` model adds a third cycle at random. With the
+hold removed altogether, the sender loads the marked record while the core is
+still in reset, and the capture of the cut request takes the changing record
+cleanly in a two-state simulation, so every bench run still passes. That
+fault is caught only by an internal check of the bench fault runs, which the
+sign-off bench cannot carry, and the weakness stays listed in
+``signoff/pending``.
 
 3 Findings of the design's own checks
 =====================================

@@ -347,6 +347,32 @@ SRAM at edge 2, to the write of the output word that needs it, sampled at
 edge 18. It is 16 cycles long against the specification's limit of 20, which
 leaves a margin of 4 cycles for added stages.
 
+5.3 Skid buffer
+---------------
+
+The coverage inputs are loaded into the port flops at every edge, and a word
+counts only if ``cov_ready`` was high at the edge that loaded it. A counted
+word goes straight to the tile logic when the ingest takes a word in that
+cycle and the two-entry skid buffer is empty, and into the buffer otherwise.
+The ingest always takes the oldest word first.
+
+Words wait in the buffer only between tiles, while the core holds no
+captured configuration with ENABLE 1 or while the previous tile is still
+held after an early ``cov_last`` (interface specification, Section Handshake).
+Either condition also holds the ``cov_ready`` flop low. It ends at the clk
+edge after which the ingest takes the waiting words, one a cycle, and
+``cov_ready`` can rise only at the edge after that. The first port word
+after the wait is therefore counted two cycles after the first take, when
+the buffer is empty again, and a take from a filled buffer never meets a port
+word in the same cycle.
+
+The buffer is bypassed when the ingest takes a word while the buffer is
+empty (``bypass = pop & (skid_count == 2'd0)`` in ``pec_ingest``). Because of
+the timing above, the empty term changes no output, and with it stuck at 1
+every bench run still passes. No test at the ports can show the term, so the bench fault runs
+(Section Sign-off and project scripts) check in every bench run that no take
+from a filled buffer meets a port word.
+
 6 Memories
 ==========
 
@@ -547,6 +573,36 @@ reference for the event toggles without counting an event. The outcome of
 each reset at the ports and registers is specified in the interface
 specification.
 
+The hold covers the transfer that a core reset cuts. A request that the reset
+clears at edge R + 3 may already be in the APB side's synchronizer, which
+then captures the record up to 20 ns later, or 30 ns when a synchronizer
+takes a third cycle, and the acknowledge of that capture returns two or three
+clk cycles after it. A marked record loaded in that interval raises the
+request while the APB side still holds its acknowledge, so the APB side
+misses the marked record and compares the next record with its old
+reference. The hold is counted from edge S + 3, at least 4 cycles after
+R + 3, and is derived in the following table.
+
+=====================================================  =========  ===========
+Item                                                   2 stages   3 stages
+=====================================================  =========  ===========
+Capture after the request was cleared, at most         22.5       33.75
+Acknowledge back at the sender, at most                2          3
+Reset held for its minimum, from R + 3 to S + 3        -4         -4
+Hold needed, more than                                 20.5       32.75
+Hold                                                   64         64
+=====================================================  =========  ===========
+
+The figures are in clk cycles of 888.88 ps. The hold of 64 cycles leaves a
+margin of 31 cycles over the case with a third synchronizer cycle. The record
+must also stay unchanged while the core is in reset. A record loaded then
+changes under a capture that is still on its way, and the APB side can take a
+mix of the old and the marked record. A two-state simulation resolves such a
+capture cleanly to one of the two, so no bench run at the ports can show a
+hold that is missing altogether. The bench fault runs (Section Sign-off and
+project scripts) check in every bench run that the record has not changed
+since its request rose when the APB side captures it.
+
 8.3 Clock gates
 ---------------
 
@@ -563,6 +619,15 @@ Term gate    row filter, column filter, term stage  term phases, including the d
 Ingest gate  ingest row buffer                      ingest
 Output gate  output FIFO                            output
 ===========  =====================================  ================================
+
+The reset term of the ingest gate changes no output. The gate clocks only the
+row buffer, which has no reset and loads only while the weight pipeline is
+valid. That pipeline is valid only in the INGEST phase, in which the gate is
+open anyway, and the core reset clears it. With the term removed every bench
+run still passes, and the term is kept so that the three gates follow one
+rule. No test at the ports can show it, so the bench fault runs (Section
+Sign-off and project scripts) check in every bench run that the row buffer
+never loads outside the INGEST phase.
 
 8.4 Modes
 ---------
@@ -787,11 +852,13 @@ are selected by plusargs and listed in the following table.
 | ``+test=core_reset``               | Core reset alone in mid-tile after an odd number of tiles and      |
 |                                    | errors, at several phases against ``pclk``, with and without a     |
 |                                    | source reset, an access in the first cycle after the reset, no     |
-|                                    | transfer accepted in reset                                         |
+|                                    | transfer accepted in reset, resets of 4 and 6 cycles swept across  |
+|                                    | a status transfer in 0.43 ns steps                                 |
 +------------------------------------+--------------------------------------------------------------------+
 | ``+test=apb_reset``                | APB reset alone in mid-tile after an odd number of tiles and       |
 |                                    | errors, no new tile until ENABLE is written, an APB access in the  |
-|                                    | first cycle after the reset                                        |
+|                                    | first cycle after the reset, a SHORT_TILE event 25 to 55 ns ahead  |
+|                                    | of the reset in six phases of a status transfer                    |
 +------------------------------------+--------------------------------------------------------------------+
 | ``+test=collisions``               | W1C of an ERROR bit swept across the arrival of a new error of the |
 |                                    | same kind, register writes meeting a tile start                    |
@@ -821,6 +888,18 @@ remaining targets, as listed in the following table.
 | Four-state run           | Short Icarus simulation in which no control output is unknown after      |
 |                          | reset                                                                    |
 +--------------------------+--------------------------------------------------------------------------+
+| Bench fault runs         | The bench on copies of the RTL with one fault planted in each, with      |
+|                          | three internal checks bound into the design and with a ``pec_sync``      |
+|                          | model that adds a cycle at random. Every planted fault must be caught    |
+|                          | and every bench run must pass on the unmodified RTL with the checks.     |
++--------------------------+--------------------------------------------------------------------------+
+
+The sign-off bench must not reach inside the design, because it also runs on
+the netlists, so the internal checks are bound only in the bench fault runs
+(``make bench-faults``). They check that the status record is unchanged from
+its request to its capture (Section Resets), that no take from a filled skid
+buffer meets a port word (Section Skid buffer) and that the row buffer loads
+only in the INGEST phase (Section Clock gates).
 
 Figures that rest on the SRAM abstract views or on their typical-only timing
 model are estimates.

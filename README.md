@@ -49,6 +49,7 @@ run, the bench figures from the same sign-off run and `make ci`.
 | Term loop, SRAM read to dependent write | 20 cycles | 16 cycles | `make term-loop`, flow run 20 |
 | Bit-exact against the model | every case | 10 bench runs pass, 27 vector cases | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off, flow run 20 |
+| Planted bench faults | every one caught, every run passing on the unmodified RTL | 6 caught, 2 that no input reaches passing every run, 39 of 39 runs as expected | `make bench-faults` |
 | Line and branch coverage | 90% | 100% of 654 lines and 285 branches, two exclusions with reasons | sign-off, flow run 20 |
 | Standard cells | about 50,000 (limit 100,000) | 63,650 at synthesis, 59,913 routed without buffers and ties | sign-off, flow run 20 |
 | SLVT share | at most 32% of cells | 13.1% | `make check-floorplan` |
@@ -68,8 +69,10 @@ ECO stage on the routed database, and every check of sign-off.
 
 Open: the specification's 30 ps for the port registers is missed at SS
 (35.6 ps; sign-off's 44.4 ps is met); hold margins are 4.2 to 6.1 ps, less
-than a flat top may need. The 30 ps miss and four weaknesses of the bench
-stand in `signoff/pending`. The run records in `runs/` give the causes and the
+than a flat top may need. The 30 ps miss and three weaknesses of the bench
+stand in `signoff/pending`: a status hold removed altogether, which only an
+internal check of `make bench-faults` shows, and two terms that no input
+reaches. The run records in `runs/` give the causes and the
 changes of each run.
 
 ## Test command
@@ -78,7 +81,8 @@ changes of each run.
 
 It runs the model self-test, the testbench and mutants through
 `signoff run signoff/pec_engine.toml --only lock,design,bench,mutants,coverage`, the
-term-loop latency check, the flow through placement, the flow checks
+planted-fault runs of the bench (`make bench-faults`, about 2 minutes on 4
+threads), the term-loop latency check, the flow through placement, the flow checks
 (unmatched constraint names, unconstrained endpoints, macro legality,
 supply connections), `signoff run --early` on the placed database and the
 floorplan check. It ends with a line 'N passed, N failed'.
@@ -110,7 +114,7 @@ Verilog, KLayout and Python 3.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the engine, one module per file |
-| `tb/` | testbench and the project's SRAM simulation models |
+| `tb/` | testbench, the project's SRAM simulation models and the planted-fault runs |
 | `model/` | bit-exact reference model and the vector generator |
 | `tests/cases/` | generated vectors of the bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
