@@ -623,9 +623,9 @@ Output gate  output FIFO                            output
 The reset term of the ingest gate changes no output. The gate clocks only the
 row buffer, which has no reset and loads only while the weight pipeline is
 valid. That pipeline is valid only in the INGEST phase, in which the gate is
-open anyway, and the core reset clears it. With the term removed every bench
-run still passes, and the term is kept so that the three gates follow one
-rule. No test at the ports can show it, so the bench fault runs (Section
+open anyway, and the core reset clears it. With the term removed or
+inverted every bench run still passes, and the term is kept so that the three
+gates follow one rule. No test at the ports can show it, so the bench fault runs (Section
 Sign-off and project scripts) check in every bench run that the row buffer
 never loads outside the INGEST phase.
 

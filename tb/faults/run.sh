@@ -168,7 +168,9 @@ run first_record_removed caught "$bench_error" "+test=apb_reset +internal_checks
 # Faults that no run reaches
 # -----------------------------------------------------------------------------
 
-# Every bench run passes with each of them, and the internal checks hold
+# Every bench run passes with each of them, and the internal checks hold. The
+# stuck term and the inverted reset term are the two survivors of sign-off's
+# mutants check.
 plant skid_bypass_stuck pec_ingest.sv \
   "s/assign bypass = pop \& (skid_count == 2'd0);/assign bypass = pop;/" 1
 build skid_bypass_stuck "$out/skid_bypass_stuck/rtl" plain
@@ -181,6 +183,13 @@ plant ingest_gate_reset_removed pec_sequencer.sv \
 build ingest_gate_reset_removed "$out/ingest_gate_reset_removed/rtl" plain
 for plusargs in "${bench_runs[@]}"; do
   run ingest_gate_reset_removed pass "" "$plusargs"
+done
+
+plant ingest_gate_reset_inverted pec_sequencer.sv \
+  "s/assign ingest_gate_enable = (phase == INGEST) | ~rst_n;/assign ingest_gate_enable = (phase == INGEST) | rst_n;/" 1
+build ingest_gate_reset_inverted "$out/ingest_gate_reset_inverted/rtl" plain
+for plusargs in "${bench_runs[@]}"; do
+  run ingest_gate_reset_inverted pass "" "$plusargs"
 done
 
 # -----------------------------------------------------------------------------

@@ -49,7 +49,7 @@ run, the bench figures from the same sign-off run and `make ci`.
 | Term loop, SRAM read to dependent write | 20 cycles | 16 cycles | `make term-loop`, flow run 20 |
 | Bit-exact against the model | every case | 10 bench runs pass, 27 vector cases | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off, flow run 20 |
-| Planted bench faults | every one caught, every run passing on the unmodified RTL | 6 caught, 2 that no input reaches passing every run, 39 of 39 runs as expected | `make bench-faults` |
+| Planted bench faults | every one caught, every run passing on the unmodified RTL | 6 caught, 3 that no input reaches passing every run, 49 of 49 runs as expected | `make bench-faults` |
 | Line and branch coverage | 90% | 100% of 654 lines and 285 branches, two exclusions with reasons | sign-off, flow run 20 |
 | Standard cells | about 50,000 (limit 100,000) | 63,650 at synthesis, 59,913 routed without buffers and ties | sign-off, flow run 20 |
 | SLVT share | at most 32% of cells | 13.1% | `make check-floorplan` |
@@ -81,7 +81,7 @@ changes of each run.
 
 It runs the model self-test, the testbench and mutants through
 `signoff run signoff/pec_engine.toml --only lock,design,bench,mutants,coverage`, the
-planted-fault runs of the bench (`make bench-faults`, about 2 minutes on 4
+planted-fault runs of the bench (`make bench-faults`, about 2.5 minutes on 4
 threads), the term-loop latency check, the flow through placement, the flow checks
 (unmatched constraint names, unconstrained endpoints, macro legality,
 supply connections), `signoff run --early` on the placed database and the
