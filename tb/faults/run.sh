@@ -64,8 +64,9 @@ plant() {
 
 builds=0
 
-# build NAME RTL_FOLDER SYNC: the bench built as sign-off builds it, with the
-# internal checks, and with the late synchronizer model when SYNC is late
+# build NAME RTL_FOLDER SYNC: the bench built with the Verilator options of
+# sign-off, with the internal checks, and with the late synchronizer model
+# when SYNC is late
 build() {
   local name=$1 rtl=$2 sync=$3 first="" files began=$SECONDS
   [ "$sync" = late ] && first=$late_model
