@@ -27,11 +27,12 @@ step() {
     failed=$((failed + 1))
     echo "FAIL  $name, log $log_dir/$name.log"
   fi
-  grep -E '^SIGNOFF|^figures:|^(TERM_LOOP|SCAN_SHIFT|FOUR_STATE|PORT_ARRIVAL|VIEWS_CHECK|BAD_VIEWS) |^(clk|pclk) |^check_floorplan|^(FAIL|OPEN) ' "$log_dir/$name.log" | tail -n 40
+  grep -E '^SIGNOFF|^figures:|^(TERM_LOOP|SCAN_SHIFT|FOUR_STATE|PORT_ARRIVAL|VIEWS_CHECK|BAD_VIEWS|BENCH_FAULTS) |^(clk|pclk) |^check_floorplan|^(FAIL|OPEN) ' "$log_dir/$name.log" | tail -n 40
 }
 
 step signoff         signoff run signoff/pec_engine.toml -j "$jobs"
 step term-loop       scripts/term_loop.sh build/term_loop
+step bench-faults    make --no-print-directory bench-faults
 step check-floorplan make --no-print-directory check-floorplan FLOW_THREADS="$jobs"
 step scan-shift      env PEC_DB="$results/6_final.odb" bash scripts/scan_shift/run.sh build/scanx/shift_final
 step four-state      bash scripts/four_state/run.sh build/scanx/four_state/final

@@ -132,3 +132,14 @@ needs   = ["build/flow/results/asap7/pec_engine/eco/6_final.odb", "build/flow/re
 build   = "env PEC_DB=build/flow/results/asap7/pec_engine/eco/6_final.odb PEC_SPOILED_DB=build/flow/results/asap7/pec_engine/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit scripts/port_arrival/spoil.tcl"
 command = "make --no-print-directory port-arrival FLOW_THREADS=4"
 says    = "PORT_ARRIVAL FAIL"
+
+# The bench's own catches of two status-record faults (design review, C3)
+[[fault]]
+name  = "first_record_rebase_removed"
+build = '''sed -i "s/assign rebase       = status_record\[REC_MARK\] || first_record;/assign rebase       = status_record[REC_MARK];/" rtl/pec_apb_regs.sv && grep -q "assign rebase       = status_record\[REC_MARK\];" rtl/pec_apb_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "status_hold_20_cycles"
+build = '''sed -i "s/assign hold_done   = hold_count\[HOLD_BITS-1\];/assign hold_done   = (hold_count >= 7'd20);/" rtl/pec_apb_regs.sv && grep -q "hold_count >= 7'd20" rtl/pec_apb_regs.sv'''
+fails = "bench"
