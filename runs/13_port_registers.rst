@@ -128,5 +128,6 @@ hold at FF is +4.1 ps, on ``cov_data[13]`` to ``u_ingest/port_data[13]``.
 The flow counts the input delays from the register nearest the mean at both
 corners at once, and sign-off from the one nearest the mean at FF alone,
 which reads about 5 ps earlier there, so the input hold paths read shorter
-at sign-off than in the repair. The views check times the same ports at the
+at sign-off than in the repair. This cause is reasoned from the reports and
+the views check's reference offsets, and was not tried in a run of its own. The views check times the same ports at the
 top with 20.9 ps of hold at FF or more (Integration Check of the Views).

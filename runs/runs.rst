@@ -21,9 +21,9 @@ capacity. At global route it is the router's total overflow. The DRC count
 is that of the detailed router's last iteration. Cell area excludes the
 macros and fill and includes taps and end caps.
 
-===  ==================  ==========  ============  ==========  ============  ==========  ==========  =============================
+===  ==================  ==========  ============  ==========  ============  ==========  ==========  ==========================================
 Run  Stage               Setup WNS   Setup TNS     Hold WNS    Overflow      DRC         Cell area   Record
-===  ==================  ==========  ============  ==========  ============  ==========  ==========  =============================
+===  ==================  ==========  ============  ==========  ============  ==========  ==========  ==========================================
 1    synthesis, first    none [1]    none [1]      n/a         n/a           n/a         8,660 um2   First Synthesis
 2    placement, failed   n/a         n/a           n/a         n/a           n/a         n/a         Legalization in the Macro Row
 3    placement, first    -95.8 ps    -7,798.7 ps   -15.9 ps    0.099 / 230   not routed  9,781 um2   Placed Timing by Unit
@@ -44,10 +44,18 @@ Run  Stage               Setup WNS   Setup TNS     Hold WNS    Overflow      DRC
 18   ECO on run 17       +12.7 ps    0             +1.7 ps     n/a           stopped     n/a         ECO on the Path to GDS
 19   routed, sign-off    -17.3 ps    -83.6 ps      +3.2 ps     0             0           9,964 um2   ECO on the Path to GDS
 20   routed, sign-off    +9.2 ps     0             +4.2 ps     0             0           9,962 um2   Sign-off from a Clean Checkout
-===  ==================  ==========  ============  ==========  ============  ==========  ==========  =============================
+21   ECO on run 20       +8.3 ps     0             +4.1 ps     n/a           0           9,967 um2   Port Registers on the Routed Slow Corner
+22   routed, release     +8.3 ps     0             +4.1 ps     0             0           9,967 um2   Release 1.0 from a Clean Checkout
+===  ==================  ==========  ============  ==========  ============  ==========  ==========  ==========================================
 
 [1] The floorplan's repair with wire-load estimates found no setup
 violation, which says little, so no synthesis slack is listed.
+
+Run 21 is the ECO and final stages of commit 0123eed on run 20's routed
+database, which that commit rebuilds unchanged up to detailed routing, and
+its figures are sign-off's. Run 22 is ``make signoff`` from a clean checkout
+of commit 7cbf8eb, the release. Its databases through detailed routing equal
+run 20's and its final database equals run 21's, byte for byte.
 
 Run 18's figures are the ECO stage's estimate after its repair; its
 detailed routing stopped on DRT-1231. Run 19 is ``make signoff`` from a clean
@@ -70,7 +78,7 @@ inputs in another folder gave the same netlist and the same databases
 through detailed placement (equal hashes of every stage's database), so the
 runs repeat at 8 threads.
 
-``runs/signoff.csv`` is written by ``signoff run --record`` (on flow run 20)
+``runs/signoff.csv`` is written by ``signoff run --record`` (on flow run 22)
 and holds the figures that sign-off's check ``record`` compares with.
 
 2 Commands and times
@@ -82,19 +90,26 @@ Each stage reruns only when the content of its inputs changes.
 ==========================  ========  ====================================================
 Command                     Time      Does
 ==========================  ========  ====================================================
-``make synth``              2.3 min   Yosys synthesis, ``1_synth.odb``
-``make floorplan``          2.0 min   outline, macros, blockages, scan swap, taps, grid
-``make place``              7.5 min   stitching, pins, placement, timing report, picture
-``make cts``                5.6 min   tree, SRAM buffers, split nets, port balancing, repair
-``make route``              38 min    global route and repair (9 min), gate, detailed route
-                                      (32 min, 26 GB, run 20)
-``make eco``                24 min    repair on the routed mean and one detailed route
-                                      (run 20); a second, full route if the first stops
-``make final``              4.5 min   fill, ``6_final.odb``, report, GDS, picture
-``make signoff``            15 min    the full sign-off and ``scripts/signoff_all.sh``, after
-                                      the stages through ``final``
+``make synth``              2.2 min   Yosys synthesis, ``1_synth.odb``
+``make floorplan``          1.8 min   outline, macros, blockages, scan swap, taps, grid
+``make place``              7.1 min   stitching, pins, placement, timing report, picture
+``make cts``                4.8 min   tree, SRAM buffers, split nets, port balancing, repair
+``make route``              40 min    global route and repair (8 min), gate, detailed route
+                                      (31 min, 26 GB)
+``make eco``                21 min    port registers, repair on the routed mean and one
+                                      detailed route; a second, full route if the first stops
+``make final``              5.2 min   fill, ``6_final.odb``, report, GDS, picture
+``make signoff``            28 min    after the stages through ``final``: the full sign-off
+                                      (14 min) and ``scripts/signoff_all.sh`` (14 min)
+``make views``              5.3 min   the hand-off views of the final database
+``make views-check``        2.3 min   eight copies at a top from the views alone
+``make port-arrival``       1 min     port registers against the mean at SS, TT and FF
+``make bench-faults``       2.2 min   planted faults and internal checks of the bench
 ``make check-floorplan``    1.5 min   floorplan and settings against the plan
 ``make flow-checks``        1.5 min   names, check_setup, macros, legality, supplies
 ``make flow-early``         3.5 min   ``flow-checks`` and the early sign-off
 ``make cell-count``         10 s      ``runs/cell_count.rst`` from the netlist
 ==========================  ========  ====================================================
+
+The times are those of flow run 22, where it ran the command, and from a
+clean checkout ``make signoff`` took 109 minutes.

@@ -1,15 +1,15 @@
 name,figure,value
 pec_engine,bench_tile_cycles,1895
-pec_engine,cell_area_um2,9961.67
+pec_engine,cell_area_um2,9967.3
 pec_engine,core_area_um2,39366
 pec_engine,die_area_um2,40422.8
 pec_engine,excepted_endpoints,102
 pec_engine,exceptions,12
-pec_engine,hold_slack_ns,0.004158
+pec_engine,hold_slack_ns,0.00414
 pec_engine,max_delays_ns,0.88888
 pec_engine,period_ns,0.88888
-pec_engine,power_mw,69.9209
-pec_engine,setup_slack_ns,0.009171
+pec_engine,power_mw,69.927
+pec_engine,setup_slack_ns,0.008336
 pec_engine,synth_cells,63650
 pec_engine,timed_endpoints,41865
-pec_engine,wire_length_um,397441
+pec_engine,wire_length_um,397536
