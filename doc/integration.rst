@@ -11,63 +11,118 @@ pec_engine Integration Notes
 
 ``pec_engine`` is a flat ASAP7 hard macro that corrects the exposure dose of
 one writing stripe. The data-path ASIC places eight copies. The outline is a
-3:2 rectangle, wider than tall, fixed at RTL freeze, and the LEF gives its
-size. Its derivation is in the pec_engine Design Specification, Section 9.1. The
-ports and registers are specified in the pec_engine Interface Specification.
+3:2 rectangle of 246.24 x 164.16 um, fixed at RTL freeze, whose derivation is
+in the pec_engine Design Specification, Section 9.1. The ports and registers
+are specified in the pec_engine Interface Specification.
+
+Unless a figure names another run, the figures of these notes come from
+flow run 22 (commit 7cbf8eb), recorded in ``runs/``. Figures that rest on
+the SRAMs' typical-only Liberty views or on their power estimates are marked
+as estimates.
 
 2 Views
 =======
 
-``make views`` builds the hand-off views from the routed database into
-``build/views/``, as listed in the following table.
+``make views`` writes the hand-off views from the final database into
+``build/views/``, as listed in the following table. They are read without any
+file of this repository or of the sign-off tools, with the ASAP7 platform's
+technology LEF, cell LEF and Liberty files and the SRAMs' views from the same
+platform.
 
-============  =========================  ================================
-View          File                       Corner or mode
-============  =========================  ================================
-Layout        ``pec_engine.gds``         all corners
-Abstract      ``pec_engine.lef``         all corners
-Timing model  ``pec_engine_ss.lib``      SS, 0.63 V, 100 C
-Timing model  ``pec_engine_ff.lib``      FF, 0.77 V, 0 C
-Netlist       ``pec_engine.v``           final, with scan chains
-Parasitics    ``pec_engine.spef``        extracted from the routed layout
-Constraints   ``pec_engine_func.sdc``    ``func``
-Constraints   ``pec_engine_shift.sdc``   ``shift``
-Constraints   ``pec_engine_common.sdc``  both modes, sourced by the two
-============  =========================  ================================
+============================  ======================================  =============================================
+File                          View                                    Made by
+============================  ======================================  =============================================
+``pec_engine.gds``            layout                                  the final stage's stream-out
+``pec_engine.lef``            abstract                                ``write_abstract_lef``, occupied layers bloated
+``pec_engine_ss.lib``         timing model, SS, 0.63 V, 100 C         ``write_timing_model``, SS corner alone
+``pec_engine_ff.lib``         timing model, FF, 0.77 V, 0 C           ``write_timing_model``, FF corner alone
+``pec_engine.v``              netlist, with scan chains               the final stage
+``pec_engine.spef``           parasitics                              extraction of the routed layout
+``pec_engine_func.sdc``       constraints, ``func`` mode              ``write_sdc``, budgets resolved
+``pec_engine_shift.sdc``      constraints, ``shift`` mode             ``write_sdc``, budgets resolved
+``pec_engine_clocks.csv``     clock insertion delays                  the SS and FF timing-model sessions
+============================  ======================================  =============================================
 
-Each Liberty view is written in a session of its own, with only its corner
-loaded, from the final SDC without its input driving cell and with a source
-latency of 0. The constraints count the port budgets from the mean clock
-arrival through ``at_mean_arrival``, which ``pec_engine_common.sdc`` sources
-from the installed sign-off command (``/opt/signoff/sdc.tcl``).
+Each Liberty view is written in a session of its own with only its corner
+loaded, because with both corners loaded the fast view takes the slow
+corner's clock-to-output and hides hold misses at the ASIC. The model is
+characterized in the ``func`` mode with ``scan_en`` left free, so that it
+also holds the scan arcs, from the final constraints without the input
+driving cell (which the model would count into every arc) and with a source
+latency of 0. The arcs from ``clk`` and ``pclk`` include the block's clock
+tree (Section 5).
 
-A gate-level simulation of the netlist needs the SRAM models
-``tb/models/fakeram_256x128.v`` and ``tb/models/fakeram_256x64.v`` from the
-repository (Section 8).
+The two constraint files are the project's constraints read on the final
+database and written out flat. Their input and output delays name the
+register nearest the mean clock arrival as ``-reference_pin``, so they apply
+to the netlist and SPEF of the same run only. Each file is read back in a
+session of its own, and the build stops unless it gives the same worst setup
+slack, hold slack and total negative slack as the source constraints.
 
-3 Pins and layers
-=================
+A gate-level simulation of the netlist needs the SRAM models of Section 10.
 
-The pins are placed on two edges, as given in the following table. The LEF
-gives their layers and positions.
+3 Outline, pins and layers
+==========================
 
-====  ==============================================================
-Edge  Interfaces
-====  ==============================================================
-West  ``clk``, ``rst_n``, coverage, ``pclk``, ``presetn``, APB, scan
-East  dose
-====  ==============================================================
+The abstract is a ``CLASS BLOCK`` of 246.24 x 164.16 um. Every signal pin is
+on M4, on the west or the east edge, as counted in the following table.
 
-The block routes its signals on M1 to M7 and uses M8 and M9 for its power
-grid. The supply pins VDD and VSS are the block's M9 straps, to which the
-ASIC grid connects.
+====  ===========================================================  ====
+Edge  Interfaces                                                   Pins
+====  ===========================================================  ====
+West  ``clk``, ``rst_n``, ``pclk``, ``presetn``, coverage, APB,    218
+      scan
+East  dose                                                         131
+====  ===========================================================  ====
 
-Static IR drop inside the block is held to 3% per rail, measured from the M9
-supply pins. This is the block's own share of the drop. The drop of the ASIC
-grid up to those pins adds to it and must be budgeted at the ASIC level.
+The block uses every routing layer, as given in the following table. The
+abstract obstructs M1 to M9 over the whole outline, so the ASIC routes no
+signal over the block, and its own nets reach the pins from the west and
+east.
 
-4 Clocks and resets
-===================
+======  ==================================================================
+Layer   Use inside the block
+======  ==================================================================
+M1      cell rails and cell pins
+M2      cell rails and signals
+M3, M4  signals, with every pin on M4
+M5, M6  signals and power straps, M5 straps over the SRAMs' supply pins
+M7      power straps and a few signals
+M8      power straps
+M9      power straps, which are the block's supply pins
+======  ==================================================================
+
+4 Power grid interface
+======================
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, running
+north to south over the full height of the core (y = 1.071 to 163.089 um in
+the block's frame). Their figures are given in the following table, with x
+measured from the block's west edge. The ASIC grid must land M9 straps of
+the same width and pitch on them.
+
+=======  =====  ==========  ==========  ===============  ======
+Pin      Layer  Width (um)  Pitch (um)  First edge (um)  Straps
+=======  =====  ==========  ==========  ===============  ======
+``VSS``  M9     1.60        21.60       2.82             12
+``VDD``  M9     1.60        21.60       6.42             11
+=======  =====  ==========  ==========  ===============  ======
+
+The abstract obstructs M9 over the whole block, pins aside, so a grid
+generator that keeps clear of obstructions (pdngen does) stops its M9 straps
+at the block's outline, short of the pins. The ASIC's M9 straps over the
+block must be drawn over the pins on purpose, as the integration check does
+(Section 7). Copies stacked north to south at a pitch of 172.8 um (8.64 um
+apart) keep every row and track in step.
+
+Static IR drop inside the block is held to 3% per rail, measured from its M9
+supply pins with ideal supplies there. Flow run 22 measured 1.70% on the
+worst rail, with the SRAM power taken as an estimate (Section 8). This is
+the block's own share of the drop. The drop of the ASIC grid up to those
+pins adds to it and must be budgeted at the ASIC level.
+
+5 Clocks
+========
 
 ``clk`` and ``pclk`` are asynchronous to each other, and the block holds its
 own synchronizers for every crossing. The ASIC treats the two clocks as
@@ -81,65 +136,184 @@ Clock     Period, func  Period, shift  Setup uncertainty  Hold uncertainty
 ``pclk``  10 ns         10 ns          300 ps             8 ps
 ========  ============  =============  =================  ================
 
-``rst_n`` and ``presetn`` are active low and are synchronized inside the block
-on both edges, so they can be driven from any source without regard to the
-clocks. Both clocks must run while either reset is held, because each reset
-also acts on the other domain through a crossing. ``rst_n`` must be held for
-at least 4 clk cycles and ``presetn`` for at least 4 pclk cycles. Where both
-are asserted, at power-on in particular, the reset controller must keep
-``rst_n`` low until ``presetn`` has been low for 4 pclk cycles. The
-coverage source should be reset together with the core. A source that
-continues in mid-tile after a core reset alone has its remaining words framed
-as a short tile and flagged.
+The block contains its own clock trees. The insertion delay from each clock
+pin to the registers of its domain is given in the following table
+(``pec_engine_clocks.csv``). Each register's arrival is taken midway between
+its early and its late arrival, the mean is that of all registers of the
+domain, and the earliest and latest are the extreme early and late arrivals.
+The figures hold with an ideal edge at the pin and exclude the ASIC's driver.
 
-5 Port budgets
+=========  ======  =========  =========  =============  ===========
+Clock      Corner  Registers  Mean (ps)  Earliest (ps)  Latest (ps)
+=========  ======  =========  =========  =============  ===========
+``clk``    SS      9,807      380.1      309.4          462.5
+``clk``    FF      9,807      231.0      190.5          286.6
+``pclk``   SS      86         48.9       43.0           55.0
+``pclk``   FF      86         31.2       27.4           35.0
+=========  ======  =========  =========  =============  ===========
+
+The port budgets (Section 7) count from the mean arrival at the block's
+registers. The ASIC clock tree must therefore treat each block's ``clk``
+pin as a sink with a pin insertion delay equal to the block's mean, so that
+the block's registers are clocked together with the ASIC registers that
+drive and take its coverage and dose ports. The pin is then reached
+380.1 ps ahead of those registers at SS and 231.0 ps ahead at FF.
+The timing models include the tree in every arc from ``clk``. With the pin
+balanced so, an arc's delay less the mean insertion delay is the path
+inside the block from its mean register edge, and the ASIC path that meets
+it has the 578 ps coverage budget or the 400 ps dose budget. For example, at
+10 fF the SS model gives ``dose_valid`` 747 ps (rising) and 761 ps
+(falling) after ``clk``, which is 367 and 381 ps after the mean register
+edge, within the 462 ps that the period leaves inside the block after the
+400 ps budget and 27 ps of uncertainty. The same rule holds
+for ``pclk`` and the APB budget.
+
+6 Resets
+========
+
+``rst_n`` and ``presetn`` are active low and are synchronized inside the
+block on both edges, so they can be driven from any source without regard
+to the clocks. Both clocks must run while either reset is held, because each
+reset also acts on the other domain through a crossing. ``rst_n`` must be
+held for at least 4 clk cycles and ``presetn`` for at least 4 pclk cycles.
+Where both are asserted, at power-on in particular, the reset controller
+must keep ``rst_n`` low until ``presetn`` has been low for 4 pclk cycles.
+The coverage source should be reset together with the core. A source that
+continues in mid-tile after a core reset alone has its remaining words
+framed as a short tile and flagged. In the ``shift`` mode both resets are
+held high.
+
+7 Port budgets
 ==============
 
 The budgets of every port are given with the ports in the pec_engine
-Interface Specification, Section 1. They count from the mean clock arrival at the port registers, with
-a minimum delay of 0, a BUFx2_ASAP7_75t_L driving every input and 10 fF on
-every output. The coverage budget covers the route from the rasterizer across
-the die, and the ASIC must deliver the coverage port within it.
+Interface Specification, Section 1, and are summarized in the following
+table. Each is the share of the clock period that is left to the ASIC
+outside the block, counted from the mean clock arrival at the block's
+registers, with a minimum delay of 0, a BUFx2_ASAP7_75t_L driving every
+input and 10 fF on every output.
 
-6 Scan
+==================================  =====  ========================
+Ports                               Clock  Budget outside the block
+==================================  =====  ========================
+``cov_valid``, ``cov_last``,        clk    578 ps
+``cov_data``, ``cov_ready``
+``dose_valid``, ``dose_last``,      clk    400 ps
+``dose_data``, ``dose_ready``
+APB                                 pclk   5 ns
+``scan_in``, ``scan_out`` of        clk    half the period
+chains 0 to 30, ``scan_en``,
+``scan_mode``
+``scan_in[31]``, ``scan_out[31]``   pclk   half the period
+==================================  =====  ========================
+
+The coverage budget covers the route from the rasterizer across the die, and
+the ASIC must deliver the coverage port within it. ``rst_n`` and ``presetn``
+have no budget, since they are synchronized, and are held to one clk period
+to their first synchronizer stage.
+
+The integration check (``make views-check``, record Integration Check of
+the Views) reads only the views and the platform files. It links a top of
+eight copies stacked in one column (289.44 x 1391.04 um, halos of 4.32 um),
+draws an M8 and M9 grid over the copies' straps, places the top pins,
+routes the top globally and times the top at SS and FF, each in a session
+of its own, against these budgets. The top's input and output delays are
+set against a clock whose latency is the mean insertion delay of Section 5.
+On the release views it passed with no overflow and no unconnected supply
+pin. Its worst top slack was +16.4 ps of setup at SS (``cov_ready``) and
++20.9 ps of hold at FF (``scan_in``).
+
+The Liberty views carry no OCV derates and only the latest clock-to-output
+delay of each output. Against the block's own flat timing with the sign-off
+derates and drivers, they read up to 64 ps more slack at the ports (FF hold
+at ``cov_in``: 4.7 ps flat, 39.8 ps at the top), so the ASIC must apply its
+own derates to the paths to and from the block. The eleven ``apb_prdata``
+bits that no register defines are tied low and have no arc. The shared APB
+inputs of the check's top run unbuffered over 1.39 mm and take 3.5 ns at
+SS, so the ASIC must buffer them.
+
+8 Power
+=======
+
+On the testbench's sustained workload run, at TT and the ``func`` clock,
+sign-off gives the power of the following table for flow run 22. Its
+activity comes from a zero-delay simulation, so glitches are not counted,
+and the SRAM figures are the platform's typical view, so the total is an
+estimate.
+
+=============================  ===========
+Part                           Power (mW)
+=============================  ===========
+SRAM macros (estimate)         47.3
+Clock network                  7.3
+Registers                      10.1
+Combinational logic            5.2
+Total                          69.9
+=============================  ===========
+
+Leakage is 1.2 mW of the total at TT.
+The workload run lasts 21.8 us and takes 1,525 nJ.
+
+9 Scan
 ======
 
-The block has full scan with 32 chains. The scan ports and modes are given in
-the following table.
+The block has full scan with 32 chains. The scan ports and modes are given
+in the following table.
 
-=============  =====  =====================================================================
+=============  =====  ===================================================================
 Port           Width  Use
-=============  =====  =====================================================================
+=============  =====  ===================================================================
 ``scan_en``    1      1 in the ``shift`` mode
 ``scan_mode``  1      1 in the ``shift`` mode and in test, bypasses the reset synchronizers
 ``scan_in``    32     chain inputs
 ``scan_out``   32     chain outputs
-=============  =====  =====================================================================
+=============  =====  ===================================================================
 
-Chains 0 to 30 are clocked by ``clk`` and chain 31 by ``pclk``, and each holds
-at most 400 flops. Both clocks run at 10 ns in the ``shift`` mode, with
-``rst_n`` and ``presetn`` held high. The scan flops invert the chain data at
-each stage, so the pattern generator takes the inversions from the netlist.
-The reset synchronizers are not on the chains.
+Chains 0 to 30 are clocked by ``clk`` and chain 31 by ``pclk``, and each
+holds at most 400 flops. Both clocks run at 10 ns in the ``shift`` mode,
+with ``rst_n`` and ``presetn`` held high. The scan flops (SDFH) have only an
+inverting output, so the chain data inverts at each stage, and the pattern
+generator takes the inversions from the netlist. The reset synchronizers
+are not on the chains. The ``shift`` constraints (``pec_engine_shift.sdc``)
+time the chains at the 10 ns shift clock.
 
-7 Timing models
-===============
+10 SRAM models
+==============
 
-The Liberty models are generated from the routed block with its extracted
-parasitics. The crossings between ``clk`` and ``pclk`` are closed inside the
-block and give no timing arc between the two clocks.
+The eight SRAMs are the ASAP7 platform's fakeram_256x128 and fakeram_256x64
+abstracts. Their Liberty files are a single typical view (0.7 V, 25 C), which
+sign-off uses at every corner with a 10% derate on delays and checks. Timing
+and power figures that involve the macros are therefore estimates.
 
-8 SRAM models
+The platform's simulation model of these macros ORs each write into the
+stored word. Every simulation of the block uses the project's own models
+instead (``tb/models/fakeram_256x128.v`` and ``tb/models/fakeram_256x64.v``),
+which overwrite the word, read before write, drive unknown read data after a
+cycle with chip enable low and start with an unknown array. These models
+must also be used in any simulation of the block at the ASIC level.
+
+11 Open items
 =============
 
-The eight SRAMs are the ASAP7 kit's fakeram_256x128 and fakeram_256x64
-abstracts. Their Liberty files are a single typical view (0.7 V, 25 C), which
-sign-off uses at every corner with a 10% derate. Timing and power figures that
-involve the macros are therefore estimates.
+The release is signed off (flow run 22: ``SIGNOFF PASS`` in ``make
+signoff`` and under the release bars). The items of the following table
+stay open, and the ASIC team should know them.
 
-The kit's simulation model of these macros ORs each write into the stored
-word. Every simulation of the block uses the project's own models instead,
-which overwrite the word, read before write, drive unknown read data after a
-cycle with chip enable low and start with an unknown array. These models stand
-in for the abstracts and must also be used in any simulation of the block at
-the ASIC level.
+=====================================  ==================================================================
+Item                                   State
+=====================================  ==================================================================
+Hold at the coverage inputs            +4.1 ps at FF in the block's sign-off (``cov_data[13]``). Flat
+                                       timing of a top can read a few ps less than the block alone, so
+                                       the ASIC must time hold at these ports flat or with margin.
+Three design faults no input shows     a status hold removed altogether, the skid buffer's empty term
+                                       and the ingest gate's reset term, listed in ``signoff/pending``
+                                       with their reasons, and the two surviving mutants among them
+SRAM figures                           timing, power and IR drop through the macros rest on their
+                                       typical-only views and are estimates
+Timing views                           no OCV derates, only the latest clock-to-output of each output,
+                                       and no arcs for the eleven tied ``apb_prdata`` bits
+Views check                            reads neither the GDS nor the ``shift`` constraints, builds no
+                                       clock tree and routes the top globally only
+M9 over the block                      the abstract obstructs it, so the ASIC's straps must be drawn
+                                       over the supply pins (Section 4)
+=====================================  ==================================================================

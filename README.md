@@ -12,95 +12,113 @@ SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks, for
 
 ![Routed layout](runs/route_layout.png)
 
-The design is signed off. One `make signoff` in a clean checkout (flow run
-20, commit 51e092a, `runs/10_clean_signoff.rst`) built it to GDS and ran
-`signoff run signoff/pec_engine.toml` in both modes and at all three
-corners, and the project's own checks: every check of the layout passed,
-and the run failed only on two rows of `signoff/pending` whose misses it had
-closed and on the check `record`, which held its better figures against
-those of run 17. With the two rows taken out, `signoff run
-signoff/pec_engine.toml -j 8 --record` on the same database ended in
-SIGNOFF PASS, 28 checks passed, and wrote `runs/signoff.csv`. The
-specification's own 30 ps for the port registers, tighter than sign-off's
-limit, is still missed at SS (see Status).
-RTL freeze is declared at commit 8dfa7e2 (the `dose_last` reset); from then
-on an RTL change needs a reason from a report, a review or a failing test.
+The design is signed off. One `make signoff` in a clean checkout of commit
+7cbf8eb (flow run 22, `runs/14_release.rst`) built it to GDS, ran
+`signoff run signoff/pec_engine.toml` in both modes and at all three corners,
+and ran every project check, the port-register arrivals and the hand-off
+views' integration check included. Sign-off gave SIGNOFF PASS with 30 checks
+passed, the outline goal and three planted faults among them, and the
+project's checks ended 11 passed, 0 failed. The same database gave SIGNOFF
+PASS under the release bars (`--release`). Three design faults that no input
+of the bench can show stay listed in `signoff/pending` with their reasons
+(see Open items). RTL freeze is declared at commit 8dfa7e2 (the `dose_last`
+reset); from then on an RTL change needs a reason from a report, a review or
+a failing test.
+
+## Release 1.0
+
+Release 1.0 is commit 7cbf8eb, as built and signed off by flow run 22 in
+109 minutes on 8 threads. The project keeps no tags, so this commit stands
+for the release. The commits after it add the release run's records and
+change only `README.md`, `doc/integration.rst` and `runs/`, where
+`runs/signoff.csv` holds the figures that sign-off's `record` check compares
+with; `make signoff` on them rebuilds the same database. The hand-off views
+are built by `make views` from the release database (`build/views`, listed
+in the integration notes, Section 2) and passed `make views-check`, eight
+copies at a top timed at SS and FF with +16.4 ps of setup and +20.9 ps of
+hold at the worst port. What is signed off, and what stays open, is given
+below and in the integration notes, Section 11.
 
 ## Targets
 
-The targets of the specification are compared with the latest results in the
-following table. The layout figures come from flow run 20 and its sign-off
-run, the bench figures from the same sign-off run and `make ci`.
+The targets of the specification are compared with the results of the
+release run in the following table. The layout and sign-off figures come
+from flow run 22 (`make signoff` from a clean checkout of commit 7cbf8eb,
+`runs/14_release.rst`), the bench figures from the same run and `make ci`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 888.88 ps, slack at least 0 | +9.2 ps (`dose_ready` to `u_output/dose_data[67]`) | sign-off, flow run 20 |
-| Hold at SS, TT, FF | slack at least 0 | +6.1, +5.7, +4.2 ps | sign-off, flow run 20 |
-| Setup at TT, FF | slack at least 0 | +104.2, +147.1 ps | sign-off, flow run 20 |
-| Shift mode | slack at least 0 | setup +564.3 ps, hold +4.2 ps | sign-off, flow run 20 |
-| Port registers against the mean clock arrival | 44.4 ps at every corner (sign-off); 30 ps (specification) | 35.6 ps at SS, 30.0 at TT, 27.6 at FF: sign-off's limit met, the specification's 30 ps missed at SS | sign-off, flow run 20 |
-| Clock-pin slew at TT | 60 ps | 49.2 ps | sign-off, flow run 20 |
-| Data slew | 320 ps | 270.7 ps | sign-off, flow run 20 |
-| IR drop | 3% per rail | 1.70% on VDD and on VSS | sign-off, flow run 20 |
-| Power | none | 69.9 mW on the workload, 47.3 mW of it the macro estimates | sign-off, flow run 20 |
-| Router markers and DRC | none | 0 and 0 | sign-off, flow run 20 |
-| LVS, equivalence, RTL match, gate-level bench | pass | pass (20 of 20 gate-level runs) | sign-off, flow run 20 |
-| Four-term tile | 2,800 cycles | 1,895 cycles | bench `+test=workload` |
-| Term loop, SRAM read to dependent write | 20 cycles | 16 cycles | `make term-loop`, flow run 20 |
-| Bit-exact against the model | every case | 10 bench runs pass, 27 vector cases | `make bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off, flow run 20 |
-| Planted bench faults | every one caught, every run passing on the unmodified RTL | 6 caught, 3 that no input reaches passing every run, 49 of 49 runs as expected | `make bench-faults` |
-| Line and branch coverage | 90% | 100% of 654 lines and 285 branches, two exclusions with reasons | sign-off, flow run 20 |
-| Standard cells | about 50,000 (limit 100,000) | 63,650 at synthesis, 59,913 routed without buffers and ties | sign-off, flow run 20 |
-| SLVT share | at most 32% of cells | 13.1% | `make check-floorplan` |
-| Outline | 3:2 rectangle, 47% starting utilization | 243 x 162 um core (die 246.24 x 164.16 um), 46.9% at synthesis, 50.6% routed | `make check-floorplan`, flow run 20 |
-| Signal layers | M1 to M7, M8 and M9 for power | no net above M7, supplies on M9 | sign-off, flow run 20 |
-| Pin edges | coverage and APB west, dose east | all 349 signal pins on their edge | `make check-floorplan` |
-| Scan | every flop but the synchronizers, at most 400 a chain | 9,883 scan flops in 32 chains of 83 to 319; shift passes on the final netlist | `make check-floorplan`, `scripts/signoff_all.sh` |
+| Core clock, setup at SS | 888.88 ps, slack at least 0 | +8.3 ps (`dose_ready` to `u_output/dose_data[67]`) | sign-off, flow run 22 |
+| Setup at TT, FF | slack at least 0 | +101.1, +144.1 ps | sign-off, flow run 22 |
+| Hold at SS, TT, FF | slack at least 0 | +13.6, +9.4, +4.1 ps | sign-off, flow run 22 |
+| Shift mode | slack at least 0 | setup +564.3 ps, hold +4.1 ps | sign-off, flow run 22 |
+| Port registers against the mean clock arrival | 30 ps at every corner (specification); 44.4 ps (sign-off) | 26.1 ps at SS, 23.8 at TT, 25.0 at FF | `make port-arrival` and sign-off, flow run 22 |
+| Clock-pin slew at TT | 60 ps | 49.2 ps | sign-off, flow run 22 |
+| Data slew | 320 ps | 270.7 ps | sign-off, flow run 22 |
+| IR drop | 3% per rail | 1.70% on VDD and on VSS (macro power estimated) | sign-off, flow run 22 |
+| Power | none | 69.9 mW on the workload, 47.3 mW of it the macro estimates | sign-off, flow run 22 |
+| Router markers and DRC | none | 0 and 0 | sign-off, flow run 22 |
+| LVS, equivalence, RTL match, gate-level bench | pass | pass (20 of 20 gate-level runs) | sign-off, flow run 22 |
+| Outline | 246.24 x 164.16 um die, 40,422 to 40,423 um2 | 40,422.76 um2; core 243 x 162 um, 46.9% at synthesis, 50.6% routed | sign-off goal, flow run 22 |
+| Four-term tile | 2,800 cycles | 1,895 cycles | bench `+test=workload`, flow run 22 |
+| Term loop, SRAM read to dependent write | 20 cycles | 16 cycles | `make term-loop`, flow run 22 |
+| Bit-exact against the model | every case | 10 bench runs pass, 27 vector cases | sign-off bench, flow run 22 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off, flow run 22 |
+| Planted faults | each caught | 3 of 3 in sign-off; 49 of 49 runs as expected in `make bench-faults` | sign-off and `make bench-faults`, flow run 22 |
+| Line and branch coverage | 90% | 100% of lines and branches, two exclusions with reasons | sign-off, flow run 22 |
+| Standard cells | about 50,000 (limit 100,000) | 63,650 at synthesis, 59,913 routed without buffers and ties | sign-off, flow run 22 |
+| SLVT share | at most 32% of cells | 13.0% (8,748 of 67,048 placed cells) | `make check-floorplan`, flow run 22 |
+| Signal layers | M1 to M7, M8 and M9 for power | no net above M7, supplies on M9 | sign-off, flow run 22 |
+| Pin edges | coverage and APB west, dose east | all 349 signal pins on their edge | `make check-floorplan`, flow run 22 |
+| Scan | every flop but the synchronizers, at most 400 a chain | 9,883 scan flops in 32 chains of 83 to 319; shift passes on the final netlist | `make check-floorplan`, `scripts/signoff_all.sh`, flow run 22 |
+| Hand-off views at an eight-copy top | load, route, time | VIEWS_CHECK PASS, fails on a LEF pin off track and on a missing Liberty port | `make views-check`, flow run 22 |
 
-## Status
+## Open items
 
-Closed: the reference model and its vectors, the full RTL at eight lanes
-(the specification, Section 7.1, says why eight), the testbench with ten
-runs, mutants and full coverage, the term loop, the outline at 47%, the
-power grid, scan stitching and the scan shift and four-state simulations,
-the clock tree with the SRAMs and port registers on the register tree, the
-ECO stage on the routed database, and every check of sign-off.
-
-Open: the specification's 30 ps for the port registers is missed at SS
-(35.6 ps; sign-off's 44.4 ps is met); hold margins are 4.2 to 6.1 ps, less
-than a flat top may need. The 30 ps miss and three weaknesses of the bench
-stand in `signoff/pending`: a status hold removed altogether, which only an
-internal check of `make bench-faults` shows, and two terms that no input
-reaches. The run records in `runs/` give the causes and the
-changes of each run.
+- Three faults of the design change no output that the bench can reach, and
+  stay in `signoff/pending` with their reasons: a status hold removed
+  altogether after a core reset (the bench catches a hold cut to 20 cycles,
+  and `make bench-faults` catches the removal with an internal check), the
+  skid buffer's empty term, and the ingest clock gate's reset term. The two
+  surviving mutants are the last two (`runs/11_bench_faults.rst`).
+- Hold at the coverage inputs is +4.1 ps at FF in the block's sign-off, less
+  than the ECO's margin of 9 ps. The ECO's repair stopped short of that
+  margin on another endpoint (RSZ-0064), and the flow counts the input
+  delays from a register nearer the mean of both corners than sign-off's FF
+  reference, which reads the input paths about 5 ps shorter. That cause is
+  reasoned from the reports and was not tried in a run of its own
+  (`runs/13_port_registers.rst`).
+- Timing and power through the SRAMs rest on their typical-only views and are
+  estimates. The timing views carry no OCV derates (integration notes,
+  Section 7).
 
 ## Test command
 
     make ci
 
-It runs the model self-test, the testbench and mutants through
-`signoff run signoff/pec_engine.toml --only lock,design,bench,mutants,coverage`, the
-planted-fault runs of the bench (`make bench-faults`, about 2.5 minutes on 4
-threads), the term-loop latency check, the flow through placement, the flow checks
-(unmatched constraint names, unconstrained endpoints, macro legality,
-supply connections), `signoff run --early` on the placed database and the
-floorplan check. It ends with a line 'N passed, N failed'.
+It runs the model self-test, the testbench, mutants and coverage through
+`signoff run signoff/pec_engine.toml --only lock,design,bench,mutants,coverage`,
+the planted-fault runs of the bench (`make bench-faults`, about 2.5 minutes),
+the term-loop latency check, the flow through placement, the flow checks
+(unmatched constraint names, unconstrained endpoints, macro legality, supply
+connections), `signoff run --early` on the placed database and the floorplan
+check. It ends with a line 'N passed, N failed'. `.ci/run` installs what is
+missing and calls `make ci` with an empty HOME; it took 19 minutes on
+8 threads for the release commit.
 
-`make signoff` builds the design to GDS and then runs
-`signoff run signoff/pec_engine.toml` in every mode and corner, followed by
-the project's own checks (`scripts/signoff_all.sh`: term loop, floorplan
-check, scan shift on the final netlist, four-state run). It took 102 minutes
-on 8 threads from a clean checkout (flow run 20), with about 26 GB at its
-peak in detailed routing. `.ci/run` installs what is missing and calls
-`make ci` with an empty HOME; it takes about 20 minutes on 8 threads.
+`make signoff` builds the design to GDS, ECO included, and then runs
+`scripts/signoff_all.sh`: `signoff run signoff/pec_engine.toml` in every mode
+and corner, with the project's planted faults, followed by the project's
+own checks (term loop, planted bench faults, floorplan check, scan shift on
+the final netlist, four-state run, port-register arrivals at SS, TT and FF,
+the hand-off views and their integration check with its two bad inputs). It
+took 109 minutes on 8 threads from a clean checkout (flow run 22),
+with about 26 GB at its peak in detailed routing.
 
 `make views` writes the hand-off views of the final database to
-`build/views` (`doc/integration.rst`, Views): GDS, netlist, SPEF, the SDC of
-both modes, a Liberty view for each of the SS and FF corners, each written
-in a session of its own, and the LEF abstract. On flow run 20's database it
-took about 70 seconds. The views rest on the SRAMs' typical-only
-abstract models, so their timing through the macros is an estimate.
+`build/views` (integration notes, Section 2), and `make views-check` places
+eight copies at a small top from those views alone, builds its grid, routes
+it globally and times it at SS and FF (`runs/12_views_check.rst`).
 
 ## Tools
 
