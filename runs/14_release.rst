@@ -64,7 +64,19 @@ The sign-off run of ``make signoff`` ended:
    SIGNOFF PASS pec_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The goal on the outline read ``die_area_um2/min: 40423 (at least 40422)``
-and ``die_area_um2/max: 40423 (at most 40423)``. The three planted faults
+and ``die_area_um2/max: 40423 (at most 40423)``. A run of the group alone,
+``signoff run signoff/pec_engine.toml --only goals --out
+build/signoff-goals``, measured no figure and failed (``error die_area_um2:
+this run measured no figure die_area_um2``), since the goals judge figures
+that other checks measure. With the checks that measure them,
+``--only placement,bench,goals`` on its own ``--out`` gave:
+
+::
+
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  bench        14 of 14 items passed, 38 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_tile_cycles=1895 die_area_um2=40423 core_area_um2=39366 cell_area_um2=9967.3 The three planted faults
 were each caught: a 20-cycle status hold by the bench's ``core_reset`` run,
 the first-record rebase removed by its ``apb_reset`` run, and an early port
 register by ``make port-arrival`` (``PORT_ARRIVAL FAIL``).
