@@ -76,8 +76,9 @@ that other checks measure. With the checks that measure them,
    PASS  placement    4 of 4 items passed, 22 s
    PASS  bench        14 of 14 items passed, 38 s
    PASS  goals        3 of 3 items passed, 0 s
-   figures: bench_tile_cycles=1895 die_area_um2=40423 core_area_um2=39366 cell_area_um2=9967.3 The three planted faults
-were each caught: a 20-cycle status hold by the bench's ``core_reset`` run,
+   figures: bench_tile_cycles=1895 die_area_um2=40423 core_area_um2=39366 cell_area_um2=9967.3
+
+The three planted faults were each caught: a 20-cycle status hold by the bench's ``core_reset`` run,
 the first-record rebase removed by its ``apb_reset`` run, and an early port
 register by ``make port-arrival`` (``PORT_ARRIVAL FAIL``).
 
