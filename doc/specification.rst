@@ -907,3 +907,95 @@ only in the INGEST phase (Section Clock gates).
 
 Figures that rest on the SRAM abstract views or on their typical-only timing
 model are estimates.
+
+11 Release 1.1: DOSEMAX
+=======================
+
+11.1 Function
+-------------
+
+Release 1.1 adds one read-only register, DOSEMAX at offset 0x18, and sets the
+block identifier to 0x5045_4302 (version 2). DOSEMAX[15:0] holds the largest
+dose, unsigned Q2.14, among the cells that the dose output carried for the
+last completed tile, which is the interior of its last term. Bits [31:16]
+read 0, and the reset value is 0. The writer reads it to set the shot-time
+range of the stripe before the next tile is exposed. Nothing else changes at
+the ports, and the tile time is unchanged.
+
+DOSEMAX is loaded from the status record that carries the tile-done event,
+on the same ``pclk`` edge at which TILES increments. Once TILES has changed,
+DOSEMAX therefore holds the maximum of the tile that TILES last counted, and
+keeps it for at least one tile time. In each reset case DOSEMAX behaves as
+TILES does (Section 8.2). A core reset alone keeps it, and a tile cut by that
+reset never reaches it. An APB reset alone clears it, and the first record
+after that reset only sets the reference, so a tile in progress that
+completes later loads its maximum.
+
+11.2 Pipeline
+-------------
+
+The maximum is taken in a new unit, ``pec_dose_max`` (``u_dose_max``), on
+the ungated ``clk`` and the core reset. Its input is the 128-bit word where
+it enters the output FIFO (the FIFO entry of ``pec_output`` without its last
+flag), with the FIFO push as valid and the read's last flag. The unit never
+reads ``dose_ready`` or the port registers, so the dose port's paths are
+unchanged. The stages are given in the following table, where e0 is the edge
+at which the word is pushed into the FIFO.
+
+=====  ====  =====================================================  ===============
+Stage  Edge  Operation                                              Flops
+=====  ====  =====================================================  ===============
+0      e0    word, valid and last captured, data without enable     128 + 2
+1      e1    four pairwise maxima of the eight cells                64 + 2
+2      e2    two maxima of the four                                 32 + 2
+3      e3    maximum of the two and of the running maximum. On a   16 + 16
+             word without last it becomes the running maximum. On
+             the last word it becomes the tile maximum and the
+             running maximum returns to 0.
+=====  ====  =====================================================  ===============
+
+Each stage holds one unsigned 16-bit comparison and a select. Stage 3 compares
+the two inputs and the running maximum pairwise in parallel and selects one
+of the three, so it has the depth of one comparison. The core reset clears
+the valid flags and the running maximum. Data flops have no reset, and the
+tile maximum is read only through a record that carries a tile event.
+
+The tile-done event cannot come before edge e3 + 1. The last word is pushed
+at e0, leaves the FIFO no earlier than e1, is accepted no earlier than the
+cycle after e1, which sets the output's done flag at e2, and the sequencer
+raises the tile-done event at e3, so the event toggle changes at e4. The tile
+maximum is therefore stable one cycle before the toggle, and any record
+that carries the toggle carries that tile's maximum. An assertion in
+``pec_dose_max`` checks that the pipeline holds no valid word when the
+tile-done event is raised.
+
+11.3 Status record and register
+-------------------------------
+
+The status record grows from 5 to 21 bits. Bits [20:5] carry the tile
+maximum, loaded with the other fields at each record load and held like them
+from the request to the capture. The APB side keeps the record's bits in
+``status_record`` and loads DOSEMAX from bits [20:5] whenever it counts a
+tile event. The crossing is the existing qualified crossing of the status
+bundle, with 16 more data bits and no new synchronizer. The APB decode
+accepts offsets 0x00 to 0x18, so an access at 0x18 no longer gives PSLVERR,
+and an access above 0x18 still does.
+
+11.4 Cost and placement
+-----------------------
+
+The change adds about 310 flops: 262 in ``u_dose_max`` and 48 in
+``u_apb_regs`` (16 record bits on each side of the crossing and DOSEMAX).
+The comparisons and selects add some 600 gates, and the read multiplexer
+and address decode change for PRDATA[15:0] and PSLVERR. The patch's own
+synthesized cell count is given in Section 11.5.
+
+The ECO places only new and resized cells, in the free rows near their
+loads, and holds every release cell where it is. Stages 0 to 3 go south of
+the dose banks beside the output FIFO, whose word they read. The 16 record
+bits of the ``clk`` side stand beside the status sender of ``u_apb_regs``,
+and the ``pclk`` record bits, DOSEMAX and the new read multiplexer beside
+the APB registers at the west edge. The tile maximum crosses the die to the
+status sender as an ordinary ``clk`` path with a whole cycle. New flops are
+SDFH scan flops stitched into the middle of the nearest chain of their
+clock, never at a chain end, with every chain kept at 400 flops or fewer.
