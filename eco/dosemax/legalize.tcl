@@ -1,0 +1,40 @@
+# ==============================================================================
+# legalize.tcl : legal places for the new cells, release cells held
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+package require json
+
+read_db $::env(PEC_TRANSPLANT_DB)
+set block [ord::get_db_block]
+
+set channel [open $::env(PEC_TRANSPLANT_JSON)]
+set record [json::json2dict [read $channel]]
+close $channel
+set new_names [concat [dict get $record new_gates] [dict keys [dict get $record new_flops]]]
+
+# The release's filler cells give way to the new cells and are placed again
+# once routing is done.
+remove_fillers
+
+# Every release cell is locked, so that only the new cells move.
+set new [dict create]
+foreach name $new_names {
+  dict set new $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {120 90}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+utl::info FLW 971 "legalize: [llength $new_names] new cells placed, [llength $locked] release cells held"
+
+write_db $::env(PEC_LEGAL_DB)
