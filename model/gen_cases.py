@@ -95,11 +95,11 @@ def parameter_word(case):
 
 
 def case_files(cases):
-    params, coverage, dose = [], [], []
+    params, coverage, dose, dose_max = [], [], [], []
     for case in cases:
         words = model.coverage_words(case.coverage)
-        expected = model.output_words(model.correct(case.coverage, case.ratio, case.terms),
-                                      case.terms)
+        grid = model.correct(case.coverage, case.ratio, case.terms)
+        expected = model.output_words(grid, case.terms)
         assert len(expected) == model.output_word_count(case.terms)
         assert all(word == 0 for word in words[case.sent:])
 
@@ -107,11 +107,13 @@ def case_files(cases):
         coverage.extend(f"{word:016x}" for word in words)
         expected += [0] * (DOSE_LINES - len(expected))
         dose.extend(f"{word:032x}" for word in expected)
+        dose_max.append(f"{model.dose_max(grid, case.terms):04x}")
 
     return {
         "params.hex":   "\n".join(params) + "\n",
         "coverage.hex": "\n".join(coverage) + "\n",
         "dose.hex":     "\n".join(dose) + "\n",
+        "dosemax.hex":  "\n".join(dose_max) + "\n",
         "README.rst":   readme(cases),
     }
 
@@ -164,6 +166,11 @@ The parameter word of a case holds the fields of the following table.
 
 {fields}
 
+The line of a case in ``dosemax.hex`` is the largest dose cell among the
+case's expected output words, which DOSEMAX reads once TILES has counted the
+tile. Cells outside the interior of the last term are not sent and do not
+count.
+
 A short tile is sent as its first k words with ``cov_last`` on word k-1. Its
 remaining coverage words are zero in ``coverage.hex`` and the expected output
 is computed with them at zero, as the engine fills a short tile with zero
@@ -185,7 +192,8 @@ def readme(cases):
         ("File", "Lines per case", "Digits", "Contents"),
         [("params.hex", 1, 16, "parameter word"),
          ("coverage.hex", model.TILE_WORDS, 16, "coverage words in port order"),
-         ("dose.hex", DOSE_LINES, 32, "expected dose words in port order, zero padded")])
+         ("dose.hex", DOSE_LINES, 32, "expected dose words in port order, zero padded"),
+         ("dosemax.hex", 1, 4, "expected DOSEMAX[15:0]")])
     fields = rst_table(
         ("Bits", "Field"),
         [("[7:0]", "ratio (RATIO register value)"),

@@ -183,6 +183,53 @@ def test_coverage_framing():
 
 
 # -----------------------------------------------------------------------------
+# DOSEMAX
+# -----------------------------------------------------------------------------
+
+def word_cells(word):
+    return [(word >> (model.DOSE_BITS * lane)) & 0xFFFF for lane in range(model.LANES)]
+
+
+def test_dose_max_border():
+    # With full coverage the cells outside the interior keep 16384 or an
+    # earlier term's dose, which is above the interior value of every term.
+    coverage = uniform_grid(255)
+    for terms, expected in zip(range(1, 5), (128, 16257, 254, 16132)):
+        dose = model.correct(coverage, 255, terms)
+        assert model.dose_max(dose, terms) == expected, terms
+
+
+def test_dose_max_words():
+    # A peak on the last cell of the last word counts, and a higher one just
+    # outside the interior does not.
+    for terms in range(1, model.MAX_TERMS + 1):
+        span = model.valid_span(terms)
+        dose = uniform_grid(1000)
+        dose[span.stop - 1][span.stop - 1] = 40000
+        dose[span.start - 1][span.start] = 65535
+        dose[span.start][span.stop] = 65535
+        cells = [cell for word in model.output_words(dose, terms) for cell in word_cells(word)]
+        assert model.dose_max(dose, terms) == max(cells) == 40000, terms
+
+
+def check_dose_max_vectors(reference):
+    folder = Path(reference)
+    params = model.read_hex_words(folder / "params.hex")
+    dose = model.read_hex_words(folder / "dose.hex")
+    maxima = model.read_hex_words(folder / "dosemax.hex")
+    assert len(maxima) == len(params), (len(maxima), len(params))
+    for index, (parameter, expected) in enumerate(zip(params, maxima)):
+        count = (parameter >> 16) & 0xFFFF
+        first = index * gen_cases.DOSE_LINES
+        words = dose[first:first + count]
+        assert max(max(word_cells(word)) for word in words) == expected, index
+
+
+def test_dose_max_vectors(options):
+    check_dose_max_vectors(options.cases)
+
+
+# -----------------------------------------------------------------------------
 # Vector files
 # -----------------------------------------------------------------------------
 
@@ -222,6 +269,8 @@ TESTS = [
     test_impulse_row,
     test_output_framing,
     test_coverage_framing,
+    test_dose_max_border,
+    test_dose_max_words,
 ]
 
 
@@ -233,6 +282,7 @@ def main(argv=None):
 
     runs = [(test.__name__, test) for test in TESTS]
     runs.append(("test_vectors_current", lambda: test_vectors_current(options)))
+    runs.append(("test_dose_max_vectors", lambda: test_dose_max_vectors(options)))
 
     passed = failed = 0
     for name, test in runs:
