@@ -217,3 +217,53 @@ listed in the following table with their fixes.
 |    |                | unknown from power-on     |          |                         |                       |
 |    |                | until the first word.     |          |                         |                       |
 +----+----------------+---------------------------+----------+-------------------------+-----------------------+
+
+4 Review of the release 1.1 plan
+================================
+
+The plan of the DOSEMAX register (pec_engine Design Specification, Section
+11) was reviewed before the ECO ran, against the specification and the plan
+alone. The review worked the fastest tile end, back-pressure, short, long and
+cut tiles, each reset case and the APB decode through the plan, and
+recomputed the stage timing, the flop count and the placement. It found the
+latency, the reset behaviour, the crossing, the decode and the stage timing
+sound. Its findings are listed in the following table.
+
++----+----------------+---------------------------+----------+-------------------------+-----------------------+
+| #  | Finding        | Failing case              | Severity | Fix                     | Covered by            |
++====+================+===========================+==========+=========================+=======================+
+| E1 | No clock plan  | The new flops would join  | serious  | No release leaf takes a | ``make                |
+|    | for the new    | the nearest free leaves.  |          | new ``clk`` flop. The   | port-arrival`` on the |
+|    | flops          | Near the output FIFO      |          | ``clk`` flops get 16    | ECO database, signoff |
+|    |                | these clock the dose port |          | leaf buffers of their   | timing (clocks)       |
+|    |                | registers, which are      |          | own, each fed beside a  |                       |
+|    |                | within 26 ps of the mean  |          | tree leaf buffer. The   |                       |
+|    |                | arrival against a 30 ps   |          | 32 ``pclk`` flops join  |                       |
+|    |                | limit. Eight more clock   |          | ``pclk`` leaves, whose  |                       |
+|    |                | pins delay such a leaf by |          | port registers are      |                       |
+|    |                | up to about 10 ps.        |          | within 2 ps of their    |                       |
+|    |                |                           |          | mean.                   |                       |
++----+----------------+---------------------------+----------+-------------------------+-----------------------+
+| E2 | Last flag one  | If the maximum took the   | serious  | The unit takes          | Every bench run       |
+|    | word early     | flag raised when the last |          | ``out_rd_last``, the    | (DOSEMAX after each   |
+|    |                | dose read is issued, two  |          | flag that is pushed     | tile), bench faults   |
+|    |                | edges ahead of the push,  |          | into the FIFO with the  | of the maximum        |
+|    |                | the tile maximum would    |          | word, so all 129 bits   |                       |
+|    |                | close on word 126 of a    |          | of the entry are taken  |                       |
+|    |                | four-term tile and word   |          | on one edge. Section    |                       |
+|    |                | 127 would count for the   |          | 11.2 says so.           |                       |
+|    |                | next tile.                |          |                         |                       |
++----+----------------+---------------------------+----------+-------------------------+-----------------------+
+| E3 | Cell count     | Section 11.4 referred to  | minor    | Section 11.5 gives the  | ``make dosemax-synth``|
+|    | missing        | a count that the          |          | patch's synthesized     |                       |
+|    |                | specification did not     |          | cell count.             |                       |
+|    |                | give.                     |          |                         |                       |
++----+----------------+---------------------------+----------+-------------------------+-----------------------+
+| E4 | Interface      | The interface             | minor    | Register map, ID,       | ``+test=registers``   |
+|    | specification  | specification gave ID     |          | PSLVERR table and the   | of the patched bench  |
+|    | not updated    | version 1, a map ending   |          | ignored writes include  |                       |
+|    |                | at 0x14 and PSLVERR above |          | DOSEMAX. The bench      |                       |
+|    |                | 0x14, and the bench fault |          | fault check of the      |                       |
+|    |                | check of the record held  |          | record covers all 21    |                       |
+|    |                | 5 bits.                   |          | bits.                   |                       |
++----+----------------+---------------------------+----------+-------------------------+-----------------------+

@@ -214,13 +214,17 @@ The registers are 32 bits wide and word aligned, at the byte offsets of
 ======  ======  ======  ===========  ======================================
 Offset  Name    Access  Reset value  Description
 ======  ======  ======  ===========  ======================================
-0x00    ID      RO      0x5045_4301  Block identifier ("PEC") and version 1
+0x00    ID      RO      0x5045_4302  Block identifier ("PEC") and version 2
 0x04    CTRL    RW      0x0000_0040  Enable and number of terms
 0x08    RATIO   RW      0x0000_0000  Backscatter ratio
 0x0C    STATUS  RO      0x0000_0000  Core state
 0x10    ERROR   W1C     0x0000_0000  Framing errors
 0x14    TILES   RO      0x0000_0000  Tiles completed
+0x18    DOSEMAX RO      0x0000_0000  Largest dose of the last tile
 ======  ======  ======  ===========  ======================================
+
+Release 1.1 adds DOSEMAX and raises the version in ID to 2. Release 1.0
+reads ID 0x5045_4301 and treats offset 0x18 as undefined.
 
 4.2 Fields
 ----------
@@ -231,7 +235,7 @@ ignore writes.
 +----------+--------+--------------+--------+-------------+---------------------------------------------------------+
 | Register | Bits   | Field        | Access | Reset       | Description                                             |
 +==========+========+==============+========+=============+=========================================================+
-| ID       | [31:0] | ID           | RO     | 0x5045_4301 | Fixed value                                             |
+| ID       | [31:0] | ID           | RO     | 0x5045_4302 | Fixed value                                             |
 +----------+--------+--------------+--------+-------------+---------------------------------------------------------+
 | CTRL     | [0]    | ENABLE       | RW     | 0           | 1 lets new tiles start. A tile that has started always  |
 |          |        |              |        |             | completes.                                              |
@@ -253,8 +257,12 @@ ignore writes.
 | TILES    | [15:0] | TILES        | RO     | 0           | Tiles completed, counted when the last dose word is     |
 |          |        |              |        |             | accepted, wrapping from 65535 to 0                      |
 +----------+--------+--------------+--------+-------------+---------------------------------------------------------+
+| DOSEMAX  | [15:0] | DOSEMAX      | RO     | 0           | Largest dose, unsigned Q2.14, among the cells that the  |
+|          |        |              |        |             | dose output carried for the tile that TILES last        |
+|          |        |              |        |             | counted (Section 7)                                     |
++----------+--------+--------------+--------+-------------+---------------------------------------------------------+
 
-Writes to ID, STATUS and TILES are ignored without error. Reads have no side
+Writes to ID, STATUS, TILES and DOSEMAX are ignored without error. Reads have no side
 effects. A write of 1 to an ERROR bit clears it, and a write of 0 leaves it
 unchanged.
 
@@ -287,7 +295,7 @@ table. Every other access completes without error.
 +==========================================+========================================================+
 | Any access with ``apb_paddr[1:0]`` not 0 | No effect, read data 0                                 |
 +------------------------------------------+--------------------------------------------------------+
-| Any access above offset 0x14             | No effect, read data 0                                 |
+| Any access above offset 0x18             | No effect, read data 0                                 |
 +------------------------------------------+--------------------------------------------------------+
 | CTRL write with TERMS 0, 5, 6 or 7       | No field changes, ENABLE included, and CONFIG_VALID is |
 |                                          | not cleared                                            |
@@ -355,6 +363,18 @@ e after w   1
 
 TILES counts every tile-done event once and wraps at 16 bits. An increment
 at the edge that ends a read's setup phase is not seen by that read.
+
+Each status record also carries the largest dose of the last tile whose
+output ended, taken from the dose words as they enter the output FIFO.
+DOSEMAX loads it on the same ``pclk`` edge at which TILES counts that tile,
+so once TILES has changed, DOSEMAX holds the largest dose of the tile that
+TILES last counted. The next tile ends at least one tile time later, so a
+read of TILES followed by a read of DOSEMAX gives the figures of one tile
+unless a tile ends between the two reads. Reading TILES once more after
+DOSEMAX and comparing the two values shows this case. In every reset case
+DOSEMAX follows TILES: a core reset alone keeps it, a tile cut by a core
+reset never reaches it, and an APB reset clears it to 0, after which a tile
+in progress that completes loads its own maximum as TILES counts it.
 
 8 Resets
 ========

@@ -937,7 +937,9 @@ completes later loads its maximum.
 The maximum is taken in a new unit, ``pec_dose_max`` (``u_dose_max``), on
 the ungated ``clk`` and the core reset. Its input is the 128-bit word where
 it enters the output FIFO (the FIFO entry of ``pec_output`` without its last
-flag), with the FIFO push as valid and the read's last flag. The unit never
+flag), with the FIFO push as valid and the last flag that is pushed with the
+word (``out_rd_last``, bit 128 of the entry), so all 129 bits of the entry are
+taken on the push edge. The unit never
 reads ``dose_ready`` or the port registers, so the dose port's paths are
 unchanged. The stages are given in the following table, where e0 is the edge
 at which the word is pushed into the FIFO.
@@ -999,3 +1001,11 @@ the APB registers at the west edge. The tile maximum crosses the die to the
 status sender as an ordinary ``clk`` path with a whole cycle. New flops are
 SDFH scan flops stitched into the middle of the nearest chain of their
 clock, never at a chain end, with every chain kept at 400 flops or fewer.
+
+Each new flop is clocked from the nearest existing leaf net of the ungated
+clock tree of its clock, at most eight new flops a leaf. A ``clk`` leaf that
+clocks a port register is never used, because the release's port registers
+are within 26 ps of the mean arrival at SS and a few new clock pins on their
+leaf would take the rest of the 30 ps. The ``pclk`` port registers are within
+2 ps of their mean, so the ``pclk`` leaves are all used. The port-register
+arrivals are checked again at SS, TT and FF on the ECO's database.

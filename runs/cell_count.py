@@ -27,6 +27,11 @@ UNITS = [
     ("APB registers", "u_apb_regs"),
 ]
 
+# Release 1.1 adds this unit, which release 1.0's netlist does not have
+LATER_UNITS = [
+    ("Dose maximum", "u_dose_max"),
+]
+
 
 def liberty_areas():
     areas = {}
@@ -103,13 +108,16 @@ def main():
         if instance not in instances:
             sys.exit(f"cell_count: {top} has no instance {instance}")
         rows.append((unit, instance, totals(modules, areas, instances[instance])))
+    for unit, instance in LATER_UNITS:
+        if instance in instances:
+            rows.append((unit, instance, totals(modules, areas, instances[instance])))
 
     groups = [
         ("Clock gates", "u_*_gate", r"u_\w+_gate$"),
         ("Reset synchronizers", "u_*_reset_sync", r"u_\w+_reset_sync$"),
         ("SRAM wrappers", "u_*_bank*", r"u_\w+_bank\d$"),
     ]
-    listed = {instance for _, instance in UNITS}
+    listed = {instance for _, instance in UNITS + LATER_UNITS}
     for unit, label, pattern in groups:
         summed = Counter()
         for name, kind in instances.items():

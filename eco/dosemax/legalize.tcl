@@ -5,13 +5,19 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 package require json
 
-read_db $::env(PEC_TRANSPLANT_DB)
+read_db $::env(PEC_STITCH_DB)
 set block [ord::get_db_block]
 
-set channel [open $::env(PEC_TRANSPLANT_JSON)]
-set record [json::json2dict [read $channel]]
-close $channel
-set new_names [concat [dict get $record new_gates] [dict keys [dict get $record new_flops]]]
+proc read_record {path} {
+  set channel [open $path]
+  set record [json::json2dict [read $channel]]
+  close $channel
+  return $record
+}
+set record [read_record $::env(PEC_TRANSPLANT_JSON)]
+set stitch [read_record $::env(PEC_STITCH_JSON)]
+set new_names [concat [dict get $record new_gates] [dict keys [dict get $record new_flops]] \
+  [dict get $stitch clock_buffers]]
 
 # The release's filler cells give way to the new cells and are placed again
 # once routing is done.

@@ -13,9 +13,14 @@ set block [ord::get_db_block]
 set reports $::env(PEC_REPORTS)
 file mkdir $reports
 
-set channel [open $::env(PEC_TRANSPLANT_JSON)]
-set record [json::json2dict [read $channel]]
-close $channel
+proc read_record {path} {
+  set channel [open $path]
+  set record [json::json2dict [read $channel]]
+  close $channel
+  return $record
+}
+set record [read_record $::env(PEC_TRANSPLANT_JSON)]
+set stitch [read_record $::env(PEC_STITCH_JSON)]
 set new_flops [dict keys [dict get $record new_flops]]
 set replaced  [dict get $record replaced_registers]
 
@@ -52,8 +57,12 @@ report_checks -path_delay max -to $targets -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -to $targets -group_path_count 10 -endpoint_path_count 1 -digits 1 -format end \
   >> $reports/eco_new_paths.rpt
 report_checks -path_delay max -to $targets -digits 1 -fields {cap slew fanout} >> $reports/eco_new_paths.rpt
-if {[llength $new_flops] > 0} {
-  report_checks -path_delay max -from [get_cells $new_flops] -digits 1 -fields {cap slew fanout} >> $reports/eco_new_paths.rpt
+set sources {}
+foreach name $new_flops {
+  lappend sources [get_pins "$name/CLK"]
+}
+if {[llength $sources] > 0} {
+  report_checks -path_delay max -from $sources -digits 1 -fields {cap slew fanout} >> $reports/eco_new_paths.rpt
 }
 report_checks -path_delay min -to $targets -digits 1 -fields {cap slew fanout} >> $reports/eco_new_paths.rpt
 utl::info FLW 972 [format "report: setup worst %.1f ps, hold worst %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
@@ -65,7 +74,7 @@ utl::info FLW 972 [format "report: setup worst %.1f ps, hold worst %.1f ps befor
 # The picture shows the macros and the new cells alone, so this session's
 # copy loses every wire and every other standard cell.
 set keep [dict create]
-foreach name [concat [dict get $record new_gates] $new_flops] {
+foreach name [concat [dict get $record new_gates] $new_flops [dict get $stitch clock_buffers]] {
   dict set keep $name 1
 }
 foreach net [$block getNets] {

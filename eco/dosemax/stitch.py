@@ -65,16 +65,21 @@ for name, domain in sorted(record["new_flops"].items()):
 # ==============================================================================
 
 # A leaf is a clock net that drives register clock pins and reaches its port
-# through tree buffers alone, so it carries the ungated clock. Each new flop
-# joins the nearest leaf of its clock that has taken fewer than eight new sinks.
-def root_of(net):
+# through tree buffers alone, so it carries the ungated clock.
+def root_of(net, through_gates=False):
     while True:
         if net.getBTerms():
             return net.getBTerms()[0].getName()
         driver = driver_of(net)
-        if driver is None or not PASS_THROUGH.match(driver.getInst().getMaster().getName()):
+        if driver is None:
             return None
-        net = driver.getInst().findITerm("A").getNet()
+        master = driver.getInst().getMaster().getName()
+        if PASS_THROUGH.match(master):
+            net = driver.getInst().findITerm("A").getNet()
+        elif through_gates and master.startswith("ICG"):
+            net = driver.getInst().findITerm("CLK").getNet()
+        else:
+            return None
         if net is None:
             return None
 
@@ -94,9 +99,57 @@ for net in block.getNets():
 for domain in ("clk", "pclk"):
     info(1, f"{len(leaves[domain])} ungated leaf nets of {domain}")
 
-added_sinks = collections.Counter()
+# The new clk flops lie far from the free leaves (124 um at the median on the
+# first trial), so they get leaf buffers of their own, a tree leaf's size and
+# fanout, each fed from the input net of the nearest ungated clk leaf buffer.
+# It then arrives with its sibling leaves, and no release leaf takes a new
+# sink, so the port registers keep their arrivals. The 32 pclk flops join the
+# nearest pclk leaves, at most eight a leaf: the pclk port registers lie
+# within 2 ps of their mean, far inside the 30 ps limit.
+LEAF_FANOUT = 20
+LEAF_BUFFER = "BUFx12f_ASAP7_75t_L"
+
+
+def groups(flops):
+    if len(flops) <= LEAF_FANOUT:
+        return [flops]
+    places = [centre(flop) for flop in flops]
+    spread_x = max(p[0] for p in places) - min(p[0] for p in places)
+    spread_y = max(p[1] for p in places) - min(p[1] for p in places)
+    axis = 0 if spread_x >= spread_y else 1
+    ordered = sorted(flops, key=lambda flop: (centre(flop)[axis], flop.getName()))
+    half = len(ordered) // 2
+    return groups(ordered[:half]) + groups(ordered[half:])
+
+
 clock_of = {}
+clock_buffers = []
+touched = set()
+clk_flops = [flop for flop, domain in new_flops.values() if domain == "clk"]
+parents = [(leaf[0], leaf[1]) for leaf in leaves["clk"]]
+for number, group in enumerate(groups(clk_flops) if clk_flops else []):
+    x = sum(centre(flop)[0] for flop in group) // len(group)
+    y = sum(centre(flop)[1] for flop in group) // len(group)
+    leaf, _ = min(parents, key=lambda item: (distance((x, y), item[1]), item[0].getName()))
+    source = driver_of(leaf).getInst().findITerm("A").getNet()
+    buffer = odb.dbInst_create(block, db.findMaster(LEAF_BUFFER), f"eco_dm_clkbuf_{number}")
+    net = odb.dbNet_create(block, f"eco_dm_clknet_{number}")
+    net.setSigType("CLOCK")
+    buffer.findITerm("A").connect(source)
+    touched.add(source.getName())
+    buffer.findITerm("Y").connect(net)
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    for flop in group:
+        flop.findITerm("CLK").connect(net)
+        clock_of[flop.getName()] = net.getName()
+    clock_buffers.append(buffer.getName())
+info(2, f"{len(clk_flops)} new clk flops on {len(clock_buffers)} new leaf buffers")
+
+added_sinks = collections.Counter()
 for name, (flop, domain) in new_flops.items():
+    if domain != "pclk":
+        continue
     here = centre(flop)
     choices = sorted(leaves[domain], key=lambda leaf: (distance(here, leaf[1]), leaf[0].getName()))
     chosen = None
@@ -107,9 +160,10 @@ for name, (flop, domain) in new_flops.items():
     if chosen is None:
         fail(f"no leaf of {domain} with room for {name}")
     flop.findITerm("CLK").connect(chosen)
+    touched.add(chosen.getName())
     added_sinks[chosen.getName()] += 1
     clock_of[name] = chosen.getName()
-info(2, f"{len(new_flops)} new flops on {len(added_sinks)} leaf nets")
+info(2, f"{sum(added_sinks.values())} new pclk flops on {len(added_sinks)} leaf nets")
 
 # ==============================================================================
 # Scan chains
@@ -162,7 +216,7 @@ info(3, f"{CHAIN_COUNT} chains of {min(map(len, chains))} to {max(map(len, chain
 clock_domain = {}
 for flops in chains:
     for flop in flops:
-        clock_domain[flop.getName()] = root_of(flop.findITerm("CLK").getNet())
+        clock_domain[flop.getName()] = root_of(flop.findITerm("CLK").getNet(), through_gates=True)
 
 enable_of = {}
 placed_in = {}
@@ -173,10 +227,7 @@ for name, (flop, domain) in new_flops.items():
         if len(flops) >= CHAIN_LIMIT:
             continue
         for position, member in enumerate(flops[:-1]):
-            other = clock_domain.get(member.getName())
-            if other is None:
-                other = new_flops[member.getName()][1]
-            if other != domain:
+            if clock_domain[member.getName()] != domain:
                 continue
             key = (distance(here, centre(member)), index, position)
             if best is None or key < best:
@@ -196,6 +247,7 @@ for name, (flop, domain) in new_flops.items():
     si.connect(output)
     flop.findITerm("SI").connect(feed)
     flop.findITerm("SE").connect(member.findITerm("SE").getNet())
+    touched.update((feed.getName(), member.findITerm("SE").getNet().getName()))
     chains[index].insert(position + 1, flop)
     clock_domain[name] = domain
     placed_in[name] = index
@@ -205,5 +257,6 @@ info(4, f"chains now {min(lengths)} to {max(lengths)} flops, new flops in chains
 
 odb.write_db(db, out_db_path)
 with open(stitch_path, "w") as handle:
-    json.dump({"clock_leaf": clock_of, "chain": placed_in, "chain_lengths": lengths}, handle, indent=1)
+    json.dump({"clock_leaf": clock_of, "clock_buffers": clock_buffers, "chain": placed_in,
+               "chain_lengths": lengths, "touched_nets": sorted(touched)}, handle, indent=1)
 info(5, f"written {out_db_path}")

@@ -2,10 +2,13 @@
 # transplant.py : changed register cones into the release database
 # ==============================================================================
 
-import collections
+import glob
+import gzip
 import json
 import os
+import random
 import re
+import subprocess
 import sys
 
 import odb
@@ -17,6 +20,7 @@ patched_synth_path = os.environ["PEC_PATCHED_SYNTH"]
 release_final_path = os.environ["PEC_RELEASE_FINAL"]
 out_db_path        = os.environ["PEC_TRANSPLANT_DB"]
 out_json_path      = os.environ["PEC_TRANSPLANT_JSON"]
+liberty_glob       = os.environ["PEC_LIBERTY_GLOB"]
 
 BOUNDARY = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
 FLOP     = re.compile(r"^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$")
@@ -64,9 +68,10 @@ def input_pins(inst):
 # ==============================================================================
 
 # A net's signature is its driving gate's type and pin over the signatures of
-# the gate's inputs, down to registers, macros and ports. Two synthesized
-# netlists then agree on a register exactly when its next-state cone is built
-# from the same gates on the same register outputs.
+# the gate's inputs, down to registers, macros and ports. Buffers pass their
+# input's signature, since synthesis buffers a net by its fanout, which the
+# patch changes. Two synthesized netlists then agree on a register when its
+# next-state cone is built from the same gates on the same register outputs.
 def signatures(block):
     memo = {}
 
@@ -81,6 +86,8 @@ def signatures(block):
             inst = driver.getInst()
             if is_boundary(inst):
                 value = ("register", register_name(inst.getName()), driver.getMTerm().getName())
+            elif BUFFER.match(inst.getMaster().getName()):
+                value = net_signature(inst.findITerm("A").getNet())
             else:
                 inputs = tuple(sorted((pin.getMTerm().getName(), net_signature(pin.getNet()))
                                       for pin in input_pins(inst)))
@@ -114,6 +121,261 @@ patched_db, patched_block = load(patched_synth_path)
 release_registers, release_outputs = signatures(release_block)
 patched_registers, patched_outputs = signatures(patched_block)
 
+# ==============================================================================
+# Cone functions
+# ==============================================================================
+
+# Cones that differ in structure are compared by function: both netlists are
+# simulated on the same random values of the register outputs and ports,
+# 65,536 patterns at once, with each cell's Liberty function. Equal responses
+# keep the release cone. The equivalence check of sign-off proves the result.
+PATTERNS = 65536
+MASK = (1 << PATTERNS) - 1
+
+
+def liberty_functions():
+    functions = {}
+    paths = sorted(glob.glob(liberty_glob))
+    if not paths:
+        fail(f"no Liberty files match {liberty_glob}")
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                found = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+                if found:
+                    cell = found.group(1)
+                    continue
+                found = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if found and cell is not None and pin is not None:
+                    functions[(cell, pin)] = found.group(1)
+    return functions
+
+
+# Liberty's operators, from the lowest precedence: + and |, then * and & or
+# juxtaposition, then ^, then ! before and ' after an operand. The operations
+# are given, so one parser serves simulation and the proof's Verilog.
+def parse(text, operand_of, invert, conjoin, disjoin, exclusive, zero, one):
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'()*&+|^]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def operand():
+        token = take()
+        if token == "!":
+            value = invert(operand())
+        elif token == "(":
+            value = either()
+            if take() != ")":
+                fail(f"unbalanced function {text}")
+        elif token == "0":
+            value = zero
+        elif token == "1":
+            value = one
+        else:
+            value = operand_of(token)
+        while peek() == "'":
+            take()
+            value = invert(value)
+        return value
+
+    def xor_chain():
+        value = operand()
+        while peek() == "^":
+            take()
+            value = exclusive(value, operand())
+        return value
+
+    def and_chain():
+        value = xor_chain()
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            value = conjoin(value, xor_chain())
+        return value
+
+    def either():
+        value = and_chain()
+        while peek() in ("+", "|"):
+            take()
+            value = disjoin(value, and_chain())
+        return value
+
+    result = either()
+    if position != len(tokens):
+        fail(f"function {text} not read to its end")
+    return result
+
+
+def evaluate(text, values):
+    return parse(text, values.__getitem__, lambda a: MASK ^ a, lambda a, b: a & b,
+                 lambda a, b: a | b, lambda a, b: a ^ b, 0, MASK)
+
+
+def verilog(text, names):
+    return parse(text, names.__getitem__, lambda a: f"(~{a})", lambda a, b: f"({a} & {b})",
+                 lambda a, b: f"({a} | {b})", lambda a, b: f"({a} ^ {b})", "1'b0", "1'b1")
+
+
+functions = liberty_functions()
+stimulus = {}
+generator = random.Random(1)
+
+
+def boundary_value(key):
+    if key not in stimulus:
+        stimulus[key] = generator.getrandbits(PATTERNS)
+    return stimulus[key]
+
+
+def simulator(block):
+    memo = {}
+
+    def net_value(net):
+        if net is None:
+            return 0
+        key = net.getId()
+        if key in memo:
+            return memo[key]
+        driver = driver_of(net)
+        if driver is not None:
+            inst = driver.getInst()
+            if is_boundary(inst):
+                value = boundary_value(("register", register_name(inst.getName()), driver.getMTerm().getName()))
+            else:
+                master = inst.getMaster().getName()
+                pin = driver.getMTerm().getName()
+                if (master, pin) not in functions:
+                    fail(f"no Liberty function for {master} pin {pin}")
+                inputs = {other.getMTerm().getName(): net_value(other.getNet()) for other in input_pins(inst)}
+                value = evaluate(functions[(master, pin)], inputs)
+        elif net.getBTerms():
+            value = boundary_value(("port", net.getBTerms()[0].getName()))
+        else:
+            value = 0
+        memo[key] = value
+        return value
+
+    return net_value
+
+
+release_value = simulator(release_block)
+patched_value = simulator(patched_block)
+
+
+def same_function(release_inst, patched_inst):
+    for pin in input_pins(patched_inst):
+        other = release_inst.findITerm(pin.getMTerm().getName())
+        if other is None or release_value(other.getNet()) != patched_value(pin.getNet()):
+            return False
+    return True
+
+
+# What simulation finds equal is proved equal by Yosys's SAT solver, in a
+# small module of its own for each register input or output port.
+def prove(pairs, folder):
+    modules = []
+    for index, (_, release_net, patched_net) in enumerate(pairs):
+        lines = []
+        wires = []
+        inputs = {}
+        memos = {"gold": {}, "gate": {}}
+
+        def emit(tag, net):
+            memo = memos[tag]
+            if net is None:
+                return "1'b0"
+            if net.getId() in memo:
+                return memo[net.getId()]
+            driver = driver_of(net)
+            key = None
+            if driver is not None and is_boundary(driver.getInst()):
+                key = ("register", register_name(driver.getInst().getName()), driver.getMTerm().getName())
+            elif driver is None and net.getBTerms():
+                key = ("port", net.getBTerms()[0].getName())
+            if key is not None:
+                name = inputs.setdefault(key, f"boundary_{len(inputs)}")
+            elif driver is None:
+                name = "1'b0"
+            else:
+                inst = driver.getInst()
+                pins = {pin.getMTerm().getName(): emit(tag, pin.getNet()) for pin in input_pins(inst)}
+                function = functions[(inst.getMaster().getName(), driver.getMTerm().getName())]
+                name = f"{tag}_{net.getId()}"
+                wires.append(name)
+                lines.append(f"  assign {name} = {verilog(function, pins)};")
+            memo[net.getId()] = name
+            return name
+
+        lines.append(f"  assign difference = {emit('gold', release_net)} ^ {emit('gate', patched_net)};")
+        ports = list(inputs.values()) + ["difference"]
+        text = [f"module cone_{index} ({', '.join(ports)});"]
+        text += [f"  input {name};" for name in inputs.values()]
+        text += ["  output difference;"]
+        text += [f"  wire {name};" for name in wires]
+        modules.append("\n".join(text + lines + ["endmodule", ""]))
+    with open(os.path.join(folder, "cones.v"), "w") as handle:
+        handle.write("\n".join(modules))
+    with open(os.path.join(folder, "cones.ys"), "w") as handle:
+        handle.write("read_verilog cones.v\nproc\n")
+        for index in range(len(pairs)):
+            handle.write(f"log PROOF {index}\nsat -prove difference 0 cone_{index}\n")
+    result = subprocess.run(["yosys", "-s", "cones.ys"], cwd=folder, capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"yosys stopped on the cone proof, see {folder}/cones.ys")
+    verdicts = {}
+    current = None
+    for line in result.stdout.splitlines():
+        found = re.match(r"^PROOF (\d+)$", line.strip())
+        if found:
+            current = int(found.group(1))
+        elif current is not None and "SAT proof finished" in line:
+            verdicts[current] = "SUCCESS" in line
+    if len(verdicts) != len(pairs):
+        fail(f"{len(pairs) - len(verdicts)} cone proofs gave no verdict, see {folder}/cones.ys")
+    labels = {label for label, _, _ in pairs}
+    failed = {pairs[index][0] for index, proved in verdicts.items() if not proved}
+    return labels - failed
+
+
+folder = os.path.dirname(os.path.abspath(out_json_path))
+candidates = []
+for name in sorted(set(patched_registers) & set(release_registers)):
+    if patched_registers[name][1] != release_registers[name][1] and \
+            same_function(release_registers[name][0], patched_registers[name][0]):
+        release_inst = release_registers[name][0]
+        for pin in input_pins(patched_registers[name][0]):
+            if pin.getMTerm().getName() != "CLK":
+                candidates.append((name, release_inst.findITerm(pin.getMTerm().getName()).getNet(), pin.getNet()))
+for name in sorted(set(patched_outputs) & set(release_outputs)):
+    release_net = release_block.findBTerm(name).getNet()
+    patched_net = patched_block.findBTerm(name).getNet()
+    if patched_outputs[name] != release_outputs[name] and release_value(release_net) == patched_value(patched_net):
+        candidates.append((f"port {name}", release_net, patched_net))
+proved = prove(candidates, folder) if candidates else set()
+unproved = {label for label, _, _ in candidates} - proved
+for label in sorted(unproved):
+    info(7, f"equal in simulation, unequal in the proof, so replaced: {label}")
+for name in proved:
+    if name.startswith("port "):
+        patched_outputs[name[5:]] = release_outputs[name[5:]]
+    else:
+        patched_registers[name] = (patched_registers[name][0], release_registers[name][1])
+info(6, f"{len(proved)} registers and outputs differ in structure alone, proved equal, and keep the release cone")
+
 added    = sorted(set(patched_registers) - set(release_registers))
 removed  = sorted(set(release_registers) - set(patched_registers))
 replaced = sorted(name for name in set(patched_registers) & set(release_registers)
@@ -137,6 +399,7 @@ if changed_outputs:
 # ==============================================================================
 
 final_db, block = load(release_final_path)
+release_cells = sorted(inst.getName() for inst in block.getInsts())
 final_registers = {}
 for inst in block.getInsts():
     if is_boundary(inst):
@@ -217,6 +480,7 @@ for name in added:
 # the release database by name.
 copied = {}
 mapped = {}
+touched = set()
 
 
 def boundary_net(net):
@@ -228,9 +492,13 @@ def boundary_net(net):
             return pin_net(new_flops[name][0].findITerm(pin), "q")
         if name not in final_registers:
             fail(f"cone boundary {name} is not in the release database")
-        return pin_net(final_registers[name].findITerm(pin), "q")
+        target = pin_net(final_registers[name].findITerm(pin), "q")
+        touched.add(target.getName())
+        return target
     if net.getBTerms():
-        return port_net(net.getBTerms()[0].getName())
+        target = port_net(net.getBTerms()[0].getName())
+        touched.add(target.getName())
+        return target
     fail(f"net {net.getName()} of the patched netlist has no driver")
 
 
@@ -274,6 +542,7 @@ for name in added + replaced:
         flop = final_registers[name]
         pin = flop.findITerm("D")
         old_nets.append(pin.getNet())
+        touched.add(pin.getNet().getName())
         pin.disconnect()
     flop.findITerm("D").connect(net)
 info(3, f"{len(copied)} gates copied, {net_count} nets made, {len(new_flops)} flops added")
@@ -309,6 +578,7 @@ while work:
         continue
     inputs = [pin.getNet() for pin in input_pins(inst) if pin.getNet() is not None]
     swept.append(inst.getName())
+    touched.update(other.getName() for other in inputs)
     odb.dbInst_destroy(inst)
     for other in outputs:
         if not other.getITerms() and not other.getBTerms():
@@ -380,6 +650,8 @@ record = {
     "new_flops": {flop.getName(): domain for flop, domain in new_flops.values()},
     "new_gates": sorted(inst.getName() for inst in copied.values()),
     "removed_gates": sorted(swept),
+    "touched_nets": sorted(name for name in touched if block.findNet(name) is not None),
+    "release_cells": sorted(set(release_cells) - set(swept)),
 }
 with open(out_json_path, "w") as handle:
     json.dump(record, handle, indent=1)

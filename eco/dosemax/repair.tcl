@@ -1,0 +1,171 @@
+# ==============================================================================
+# repair.tcl : slew, setup and hold repair of the placed ECO
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(PEC_DB_IN)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set hold_margin $::env(PEC_HOLD_MARGIN)
+
+# ==============================================================================
+# Release cells held
+# ==============================================================================
+
+# Every release cell is dont_touch, so the repairs size and buffer only the
+# new logic and add buffers on nets.
+package require json
+proc read_record {path} {
+  set channel [open $path]
+  set record [json::json2dict [read $channel]]
+  close $channel
+  return $record
+}
+set record [read_record $::env(PEC_TRANSPLANT_JSON)]
+set stitch [read_record $::env(PEC_STITCH_JSON)]
+set release_names [dict create]
+foreach name [dict get $record release_cells] {
+  dict set release_names $name 1
+}
+set touched_names [dict create]
+foreach name [concat [dict get $record touched_nets] [dict get $stitch touched_nets]] {
+  dict set touched_names $name 1
+}
+
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $state
+}
+proc net_state {block} {
+  set state [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach pin [$net getITerms] {
+      lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+set held 0
+foreach inst [$block getInsts] {
+  if {[dict exists $release_names [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 981 "repair: $held release cells held"
+
+# ==============================================================================
+# Parasitics
+# ==============================================================================
+
+# The release nets carry the release's extracted parasitics and the ECO's own
+# nets placement estimates, which the repairs also use for what they change.
+set ::clock_tree_built 1
+read_sdc $::env(PEC_ROOT)/flow/pec_engine_flow.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+read_spef -corner slow $::env(PEC_RELEASE_SPEF)
+read_spef -corner fast $::env(PEC_RELEASE_SPEF)
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+remove_fillers
+set cells_before [cell_state $block]
+set nets_before  [net_state $block]
+global_route -start_incremental
+
+# The incremental router routes the nets that change in this session. The
+# ECO's own nets changed in earlier sessions, so each is touched again by
+# taking one pin off and on.
+set marked 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set pin [lindex [$net getITerms] 0]
+  $pin disconnect
+  $pin connect $net
+  incr marked
+}
+utl::info FLW 984 "repair: $marked unrouted nets marked for the incremental router"
+
+proc report_state {label} {
+  utl::info FLW 982 [format "repair %s: setup worst %.1f ps total %.1f ps, hold worst %.1f ps total %.1f ps" \
+    $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+}
+report_state "before"
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_state "after"
+
+# ==============================================================================
+# Placement of new and resized cells
+# ==============================================================================
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
+      [list [$inst getLocation] [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {120 90}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ==============================================================================
+# Nets to route
+# ==============================================================================
+
+# A net whose pins changed since the release, or one of whose cells is new,
+# moved or resized, loses its wires. The ECO's own nets have none yet.
+set cells_after [cell_state $block]
+set changed [dict create]
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state
+      || ![dict exists $release_names $name]} {
+    dict set changed $name 1
+  }
+}
+set nets_after [net_state $block]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {[dict exists $touched_names $name] || ![dict exists $nets_before $name]
+                     || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  foreach pin [dict get $nets_after $name] {
+    if {[dict exists $changed [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
+      set touched 1
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 983 "repair: [dict size $changed] cells new, moved or resized, $cleared routed nets cleared"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_dosemax_congestion.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 -format end
+report_checks -path_delay min -group_path_count 5 -digits 1 -format end
+
+write_sdc -no_timestamp $::env(PEC_SDC_OUT)
+write_db $::env(PEC_DB_OUT)
