@@ -66,7 +66,7 @@ DOSEMAX_INPUTS   = $(DOSEMAX_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.odb $(
                    $(FLOW_CONFIG) $(DOSEMAX_CONFIG) flow/set_rc.tcl flow/pec_engine_flow.sdc flow/eco_route.tcl \
                    constraints/pec_engine_func.sdc constraints/pec_engine_common.sdc \
                    eco/dosemax/eco.sh eco/dosemax/transplant.py eco/dosemax/stitch.py eco/dosemax/legalize.tcl \
-                   eco/dosemax/report_new.tcl eco/dosemax/repair.tcl
+                   eco/dosemax/report_new.tcl eco/dosemax/fast_reference.tcl eco/dosemax/repair.tcl flow/extract_spef.tcl
 
 .PHONY: dosemax-eco
 
@@ -78,3 +78,89 @@ dosemax-eco: dosemax-synth final
 	  PEC_RELEASE_FINAL=$(abspath $(FLOW_ECO)/6_final.odb) PEC_RELEASE_SPEF=$(abspath $(FLOW_ECO)/6_final.spef) \
 	  PEC_HOLD_MARGIN=9 \
 	  bash eco/dosemax/eco.sh $(DOSEMAX_ORFS)
+
+# ==============================================================================
+# Final database, GDS and pictures
+# ==============================================================================
+
+DOSEMAX_FINAL := $(DOSEMAX_RESULTS)/6_final.gds
+
+.PHONY: dosemax-final dosemax-final-report
+
+dosemax-final: dosemax-eco
+	@bash flow/stage.sh $(FLOW_STAMPS)/dosemax-final $(DOSEMAX_FINAL) \
+	  $(DOSEMAX_RESULTS)/5_route.odb $(DOSEMAX_RESULTS)/5_route.sdc $(FLOW_CONFIG) $(DOSEMAX_CONFIG) flow/set_rc.tcl -- \
+	  $(DOSEMAX_ORFS) do-final do-gds
+	@$(MAKE) --no-print-directory dosemax-final-report
+
+dosemax-final-report:
+	@bash flow/stage.sh $(FLOW_STAMPS)/dosemax-final-report $(DOSEMAX_REPORTS)/eco_final_new_cells.png \
+	  $(DOSEMAX_RESULTS)/6_final.odb eco/dosemax/report_final.tcl $(DOSEMAX_RESULTS)/eco_transplant.json \
+	  $(DOSEMAX_RESULTS)/eco_stitch.json -- \
+	  env PEC_DB=$(abspath $(DOSEMAX_RESULTS)/6_final.odb) PEC_REPORTS=$(abspath $(DOSEMAX_REPORTS)) \
+	  PEC_TRANSPLANT_JSON=$(abspath $(DOSEMAX_RESULTS)/eco_transplant.json) \
+	  PEC_STITCH_JSON=$(abspath $(DOSEMAX_RESULTS)/eco_stitch.json) \
+	  QT_QPA_PLATFORM=offscreen $(DOSEMAX_ORFS) RUN_SCRIPT=$(abspath eco/dosemax/report_final.tcl) \
+	  RUN_LOG_NAME_STEM=eco_final_report run
+
+# ==============================================================================
+# Hand-off views of release 1.1
+# ==============================================================================
+
+DOSEMAX_VIEWS := build/views_dosemax
+
+.PHONY: dosemax-views dosemax-views-check dosemax-views-check-bad
+
+dosemax-views: dosemax-final
+	@mkdir -p $(DOSEMAX_VIEWS)
+	rm -f $(DOSEMAX_VIEWS)/*
+	cp $(DOSEMAX_RESULTS)/6_final.gds $(DOSEMAX_VIEWS)/pec_engine.gds
+	cp $(DOSEMAX_RESULTS)/6_final.v $(DOSEMAX_VIEWS)/pec_engine.v
+	cp $(DOSEMAX_RESULTS)/6_final.spef $(DOSEMAX_VIEWS)/pec_engine.spef
+	@for mode in func shift; do \
+	  for step in write check; do \
+	    env PEC_VIEWS=$(abspath $(DOSEMAX_VIEWS)) PEC_MODE=$$mode PEC_STEP=$$step \
+	      $(DOSEMAX_ORFS) RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
+	      RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$step run || exit 1; \
+	  done; \
+	done
+	@for corner in slow fast; do \
+	  env PEC_VIEWS=$(abspath $(DOSEMAX_VIEWS)) \
+	    $(DOSEMAX_ORFS) CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) \
+	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	@{ echo "corner,clock,mean_ps,earliest_ps,latest_ps,registers"; \
+	   cat $(DOSEMAX_VIEWS)/pec_engine_clocks_ss.csv $(DOSEMAX_VIEWS)/pec_engine_clocks_ff.csv; } \
+	  > $(DOSEMAX_VIEWS)/pec_engine_clocks.csv
+	rm -f $(DOSEMAX_VIEWS)/pec_engine_clocks_ss.csv $(DOSEMAX_VIEWS)/pec_engine_clocks_ff.csv
+	@ls -l $(DOSEMAX_VIEWS)
+
+dosemax-views-check:
+	VIEWS_DIR=$(DOSEMAX_VIEWS) CHECK_DIR=build/views_check_dosemax FLOW_HOME=$(FLOW_HOME) \
+	  bash scripts/views_check/run.sh
+
+dosemax-views-check-bad:
+	VIEWS_DIR=$(DOSEMAX_VIEWS) FLOW_HOME=$(FLOW_HOME) bash scripts/views_check/bad_views.sh $(BAD)
+
+# ==============================================================================
+# Project checks on the ECO database
+# ==============================================================================
+
+.PHONY: dosemax-port-arrival dosemax-scan-shift dosemax-four-state dosemax-bench-faults signoff-dosemax
+
+dosemax-port-arrival:
+	bash scripts/port_arrival/run.sh $(DOSEMAX_RESULTS)/6_final.odb $(DOSEMAX_RESULTS)/6_final.spef \
+	  build/port_arrival_dosemax $(DOSEMAX_ORFS)
+
+dosemax-scan-shift:
+	env PEC_DB=$(DOSEMAX_RESULTS)/6_final.odb bash scripts/scan_shift/run.sh build/scanx/shift_dosemax
+
+dosemax-four-state: dosemax-sources
+	env PEC_DESIGN=eco/dosemax/dosemax.json bash scripts/four_state/run.sh build/scanx/four_state/dosemax
+
+dosemax-bench-faults: dosemax-sources
+	bash $(DOSEMAX_SRC)/tb/faults/run.sh build/bench_faults_dosemax eco/dosemax/dosemax.json
+
+# Release 1.0 from the checkout, the ECO, its sign-off and the project's checks
+signoff-dosemax: dosemax-final
+	JOBS=$(FLOW_THREADS) bash scripts/signoff_dosemax.sh

@@ -37,6 +37,10 @@ step signoff-bench signoff run signoff/pec_engine.toml --only lock,design,bench,
 step bench-faults  bash tb/faults/run.sh build/bench_faults
 step term-loop    scripts/term_loop.sh build/term_loop
 
+# Release 1.1: the patched copy and its bench
+step dosemax-sources make --no-print-directory dosemax-sources
+step dosemax-bench   signoff run signoff/pec_engine_dosemax.toml --only lock,design,bench -j "$jobs" --out build/signoff-ci-dosemax
+
 # Flow through placement
 step place           make place FLOW_THREADS="$jobs"
 step flow-early      make flow-early FLOW_THREADS="$jobs"

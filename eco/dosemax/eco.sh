@@ -29,16 +29,33 @@ openroad -python -no_init -no_splash -exit eco/dosemax/stitch.py 2>&1 | tee "$lo
 PEC_DB=$PEC_LEGAL_DB PEC_REPORTS=$reports QT_QPA_PLATFORM=offscreen \
   "$@" RUN_SCRIPT="$PWD/eco/dosemax/report_new.tcl" RUN_LOG_NAME_STEM=eco_4_report_new run
 
-# Repair on global routes
-PEC_DB_IN=$PEC_LEGAL_DB PEC_DB_OUT=$out/eco_repaired.odb PEC_SDC_OUT=$out/5_route.sdc \
-  "$@" RUN_SCRIPT="$PWD/eco/dosemax/repair.tcl" RUN_LOG_NAME_STEM=eco_5_repair run
+# Two rounds of repair and routing. The first sees the release's extraction,
+# in which the ECO's nets have no parasitics yet; the second sees the
+# extraction of the routed ECO, as sign-off does.
+route() {
+  local stem=$1
+  if ! "$@" RUN_SCRIPT="$PWD/flow/eco_route.tcl" RUN_LOG_NAME_STEM=$stem run; then
+    grep -q 'ERROR DRT-1231' "$logs/$stem.log" || return 1
+    echo "eco: a pin without access point; every net is routed again"
+    PEC_ECO_FULL=1 "$@" RUN_SCRIPT="$PWD/flow/eco_route.tcl" RUN_LOG_NAME_STEM=${stem}_full run
+  fi
+}
+repair_round() {
+  local round=$1 database=$2 spef=$3
+  shift 3
+  PEC_DB_IN=$database PEC_SPEF=$spef PEC_FAST_REFERENCE=$out/eco_fast_reference_$round.txt \
+    "$@" CORNERS=fast RUN_SCRIPT="$PWD/eco/dosemax/fast_reference.tcl" RUN_LOG_NAME_STEM=eco_${round}_1_fast_reference run
+  PEC_DB_IN=$database PEC_SPEF=$spef PEC_FAST_REFERENCE=$out/eco_fast_reference_$round.txt \
+    PEC_DB_OUT=$out/eco_repaired.odb PEC_SDC_OUT=$out/5_route.sdc \
+    "$@" RUN_SCRIPT="$PWD/eco/dosemax/repair.tcl" RUN_LOG_NAME_STEM=eco_${round}_2_repair run
+  route eco_${round}_3_route "$@"
+}
 
-# Detailed routing of the cleared nets, by the release's ECO route script.
-# A pin without access point (DRT-1231) sends every net to the router again.
+# The router of flow/eco_route.tcl reads eco_repaired.odb and writes 5_route.odb
 export PEC_ECO_OUT=$out
-if ! "$@" RUN_SCRIPT="$PWD/flow/eco_route.tcl" RUN_LOG_NAME_STEM=eco_6_route run; then
-  grep -q 'ERROR DRT-1231' "$logs/eco_6_route.log" || exit 1
-  echo "eco: a pin without access point; every net is routed again"
-  PEC_ECO_FULL=1 "$@" RUN_SCRIPT="$PWD/flow/eco_route.tcl" RUN_LOG_NAME_STEM=eco_6_route_full run
-fi
+repair_round 5 "$PEC_LEGAL_DB" "$PEC_RELEASE_SPEF" "$@"
+mv "$out/5_route.odb" "$out/eco_routed_first.odb"
+PEC_EXTRACT_DB=$out/eco_routed_first.odb PEC_EXTRACT_SPEF=$out/eco_routed_first.spef \
+  "$@" RUN_SCRIPT="$PWD/flow/extract_spef.tcl" RUN_LOG_NAME_STEM=eco_6_extract run
+repair_round 7 "$out/eco_routed_first.odb" "$out/eco_routed_first.spef" "$@"
 [ -f "$out/5_route.odb" ]

@@ -12,11 +12,14 @@ set block [ord::get_db_block]
 set hold_margin $::env(PEC_HOLD_MARGIN)
 
 # ==============================================================================
-# Release cells held
+# Release and ECO records
 # ==============================================================================
 
-# Every release cell is dont_touch, so the repairs size and buffer only the
-# new logic and add buffers on nets.
+# The repairs may size a release cell. They were first run with every
+# release cell dont_touch, and stopped (RSZ-3006) on a scan enable net whose
+# loads were all release flops, which repair_design must buffer. A release
+# cell that is resized stays where it is unless legalization moves it, and
+# the frozen check of sign-off lists both.
 package require json
 proc read_record {path} {
   set channel [open $path]
@@ -54,27 +57,34 @@ proc net_state {block} {
   return $state
 }
 
-set held 0
-foreach inst [$block getInsts] {
-  if {[dict exists $release_names [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr held
-  }
-}
-utl::info FLW 981 "repair: $held release cells held"
 
 # ==============================================================================
-# Parasitics
+# Parasitics and constraints
 # ==============================================================================
 
-# The release nets carry the release's extracted parasitics and the ECO's own
-# nets placement estimates, which the repairs also use for what they change.
+# The nets carry the parasitics of the last extraction, so the budgets stand
+# on the extracted mean clock arrival, as in sign-off. Nets that are newer
+# than that extraction have none until the repairs estimate what they change.
+read_spef -corner slow $::env(PEC_SPEF)
+read_spef -corner fast $::env(PEC_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PEC_ROOT)/flow/pec_engine_flow.sdc
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
-read_spef -corner slow $::env(PEC_RELEASE_SPEF)
-read_spef -corner fast $::env(PEC_RELEASE_SPEF)
+
+# Sign-off counts the input budgets from the register nearest the mean
+# arrival of each corner alone. At FF its register arrives earlier than the
+# flow's, which is nearest the mean of both corners, so sign-off reads the
+# input paths shorter there (+4.1 ps of hold at the coverage inputs in
+# release 1.0, against the 9 ps that the repair keeps). A second minimum input
+# delay from sign-off's FF register lets the hold repair see them as sign-off
+# does. That register was found in an FF session of its own
+# (eco/dosemax/fast_reference.tcl).
+set channel [open $::env(PEC_FAST_REFERENCE)]
+set fast_reference [string trim [read $channel]]
+close $channel
+set clk_inputs [get_ports {cov_valid cov_last cov_data[*] dose_ready}]
+set_input_delay -clock clk -reference_pin [get_pins $fast_reference] -min 0.0 -add_delay $clk_inputs
+utl::info FLW 985 "repair: clk inputs also counted from $fast_reference for hold"
 
 # ==============================================================================
 # Repair
@@ -99,6 +109,7 @@ foreach net [$block getNets] {
   incr marked
 }
 utl::info FLW 984 "repair: $marked unrouted nets marked for the incremental router"
+
 
 proc report_state {label} {
   utl::info FLW 982 [format "repair %s: setup worst %.1f ps total %.1f ps, hold worst %.1f ps total %.1f ps" \

@@ -19,13 +19,17 @@ rm -rf "$out"
 mkdir -p "$out/rtl"
 
 # RTL copy
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-  || fail "design.json"
+design=${PEC_DESIGN:-design.json}
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") \
+  || fail "$design"
 for file in $files tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v scripts/icg_model.v; do
   [ -f "$file" ] || fail "missing $file"
 done
 cp $files "$out/rtl/"
-copies=${files//rtl\//$out/rtl/}
+copies=""
+for file in $files; do
+  copies="$copies $out/rtl/$(basename "$file")"
+done
 
 # Clock gates closed during reset, the bad input
 if [ "$fault" = "r5" ]; then

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# =============================================================================
+# signoff_dosemax.sh : sign-off and project checks of release 1.1
+# =============================================================================
+
+# Runs after 'make dosemax-final', on the ECO's database. Every step runs,
+# even after a failure; a step passes only on exit code 0, and the last line
+# counts them. Only SIGNOFF PASS is signed off.
+
+cd "$(dirname "$0")/.."
+jobs=${JOBS:-8}
+results=build/flow/results/asap7/pec_engine/dosemax
+log_dir=build/signoff-own-dosemax
+mkdir -p "$log_dir"
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name, log $log_dir/$name.log"
+  fi
+  grep -E '^SIGNOFF|^figures:|^(SCAN_SHIFT|FOUR_STATE|PORT_ARRIVAL|VIEWS_CHECK|BAD_VIEWS|BENCH_FAULTS|RELEASE) |^(clk|pclk) |^(FAIL|OPEN) ' "$log_dir/$name.log" | tail -n 40
+}
+
+# The release databases must be those of flow run 22
+step release-databases sha256sum --check eco/dosemax/release_1_0.sha256
+
+step signoff         signoff run signoff/pec_engine_dosemax.toml -j "$jobs"
+step bench-faults    make --no-print-directory dosemax-bench-faults
+step scan-shift      make --no-print-directory dosemax-scan-shift
+step four-state      make --no-print-directory dosemax-four-state
+step port-arrival    make --no-print-directory dosemax-port-arrival FLOW_THREADS=4
+step views           make --no-print-directory dosemax-views FLOW_THREADS="$jobs"
+step views-check     make --no-print-directory dosemax-views-check
+step views-bad-pin   make --no-print-directory dosemax-views-check-bad BAD=pin
+step views-bad-port  make --no-print-directory dosemax-views-check-bad BAD=port
+
+echo
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
