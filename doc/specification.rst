@@ -821,6 +821,9 @@ the testbench with ``$readmemh`` and are described in the following table.
 | ``dose.hex``     | 392 lines of 32 hex digits per case, the expected output words in port order, padded |
 |                  | with zeros to 392                                                                    |
 +------------------+--------------------------------------------------------------------------------------+
+| ``dosemax.hex``  | One line of 4 hex digits per case, the largest cell of the expected output words     |
+|                  | (DOSEMAX, release 1.1)                                                               |
++------------------+--------------------------------------------------------------------------------------+
 
 10.2 Testbench
 --------------
@@ -1009,3 +1012,46 @@ are within 26 ps of the mean arrival at SS and a few new clock pins on their
 leaf would take the rest of the 30 ps. The ``pclk`` port registers are within
 2 ps of their mean, so the ``pclk`` leaves are all used. The port-register
 arrivals are checked again at SS, TT and FF on the ECO's database.
+
+11.5 Patch size and ECO
+-----------------------
+
+The patch is synthesized as the release was, and the modules whose source
+files it leaves unchanged keep the release's netlist (``make dosemax-synth``).
+Yosys numbers its internal cells from one counter across the design, so the
+new unit renumbers the modules synthesized after it, and ABC then maps some
+of them differently although their RTL is the same. The patch's own cells
+are those of the changed modules, listed in the following table against the
+release (``runs/cell_count.py``).
+
+=====================  =======================  ========  ========  ========
+Unit                   Instance                 Release   Patched   Added
+=====================  =======================  ========  ========  ========
+Output packing         ``u_output``             3,775     3,845     70
+APB registers          ``u_apb_regs``           518       760       242
+Dose maximum           ``u_dose_max``           0         1,268     1,268
+Total                                           63,650    65,230    1,580
+=====================  =======================  ========  ========  ========
+
+The patch adds 1,580 cells, 310 of them flops. The ECO's sign-off holds the
+cells that it adds to twice that figure, 3,160.
+
+The ECO starts from release 1.0's final database and runs these steps, each
+in a session of its own (``make dosemax-eco``):
+
+1. Each register of the patched netlist is compared with the release
+   netlist's. A register whose next-state cone differs in structure is
+   simulated on 65,536 random patterns of the register outputs and ports and
+   then proved equal by SAT. Registers that are new or whose function
+   changed take their whole cone from the patched netlist into the release
+   database, and the old cone's gates that then drive nothing are removed.
+2. The new ``clk`` flops get leaf buffers of their own, the new ``pclk``
+   flops join the nearest ``pclk`` leaves, and every new flop is stitched
+   into the middle of its nearest chain (Section 11.4).
+3. Only the new cells are legalized, with every release cell locked. The
+   worst new paths and a picture of the new cells are written before any
+   repair.
+4. Slew, setup and hold are repaired with 9 ps of hold margin and the clk
+   inputs also counted from sign-off's fast-corner reference register, the
+   changed nets are routed, and the same repair runs again on the extraction
+   of the routed database.

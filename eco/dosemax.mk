@@ -146,7 +146,7 @@ dosemax-views-check-bad:
 # Project checks on the ECO database
 # ==============================================================================
 
-.PHONY: dosemax-port-arrival dosemax-scan-shift dosemax-four-state dosemax-bench-faults signoff-dosemax
+.PHONY: dosemax-frozen dosemax-port-arrival dosemax-scan-shift dosemax-four-state dosemax-bench-faults signoff-dosemax
 
 dosemax-port-arrival:
 	bash scripts/port_arrival/run.sh $(DOSEMAX_RESULTS)/6_final.odb $(DOSEMAX_RESULTS)/6_final.spef \
@@ -160,6 +160,15 @@ dosemax-four-state: dosemax-sources
 
 dosemax-bench-faults: dosemax-sources
 	bash $(DOSEMAX_SRC)/tb/faults/run.sh build/bench_faults_dosemax eco/dosemax/dosemax.json
+
+# The frozen table of the sign-off, written afresh from the ECO's records; the
+# committed signoff/pec_engine_dosemax_frozen.toml must equal it.
+dosemax-frozen: dosemax-final
+	env PEC_RELEASE_FINAL=$(FLOW_ECO)/6_final.odb PEC_FINAL_DB=$(DOSEMAX_RESULTS)/6_final.odb \
+	  PEC_TRANSPLANT_JSON=$(DOSEMAX_RESULTS)/eco_transplant.json PEC_STITCH_JSON=$(DOSEMAX_RESULTS)/eco_stitch.json \
+	  PEC_FROZEN_TOML=$(DOSEMAX_WORK)/pec_engine_dosemax_frozen.toml \
+	  openroad -python -no_init -no_splash -exit eco/dosemax/frozen.py
+	diff -u signoff/pec_engine_dosemax_frozen.toml $(DOSEMAX_WORK)/pec_engine_dosemax_frozen.toml
 
 # Release 1.0 from the checkout, the ECO, its sign-off and the project's checks
 signoff-dosemax: dosemax-final

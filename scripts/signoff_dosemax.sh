@@ -32,6 +32,7 @@ step() {
 # The release databases must be those of flow run 22
 step release-databases sha256sum --check eco/dosemax/release_1_0.sha256
 
+step frozen-table    make --no-print-directory dosemax-frozen
 step signoff         signoff run signoff/pec_engine_dosemax.toml -j "$jobs"
 step bench-faults    make --no-print-directory dosemax-bench-faults
 step scan-shift      make --no-print-directory dosemax-scan-shift

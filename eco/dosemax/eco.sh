@@ -34,6 +34,7 @@ PEC_DB=$PEC_LEGAL_DB PEC_REPORTS=$reports QT_QPA_PLATFORM=offscreen \
 # extraction of the routed ECO, as sign-off does.
 route() {
   local stem=$1
+  shift
   if ! "$@" RUN_SCRIPT="$PWD/flow/eco_route.tcl" RUN_LOG_NAME_STEM=$stem run; then
     grep -q 'ERROR DRT-1231' "$logs/$stem.log" || return 1
     echo "eco: a pin without access point; every net is routed again"
