@@ -46,7 +46,7 @@ repair_round() {
   shift 3
   PEC_DB_IN=$database PEC_SPEF=$spef PEC_FAST_REFERENCE=$out/eco_fast_reference_$round.txt \
     "$@" CORNERS=fast RUN_SCRIPT="$PWD/eco/dosemax/fast_reference.tcl" RUN_LOG_NAME_STEM=eco_${round}_1_fast_reference run
-  PEC_DB_IN=$database PEC_SPEF=$spef PEC_FAST_REFERENCE=$out/eco_fast_reference_$round.txt \
+  PEC_DB_IN=$database PEC_SPEF=$spef PEC_FAST_REFERENCE=$out/eco_fast_reference_$round.txt PEC_ROUND=$round \
     PEC_DB_OUT=$out/eco_repaired.odb PEC_SDC_OUT=$out/5_route.sdc \
     "$@" RUN_SCRIPT="$PWD/eco/dosemax/repair.tcl" RUN_LOG_NAME_STEM=eco_${round}_2_repair run
   route eco_${round}_3_route "$@"

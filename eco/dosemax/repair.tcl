@@ -93,22 +93,6 @@ utl::info FLW 985 "repair: clk inputs also counted from $fast_reference for hold
 remove_fillers
 set cells_before [cell_state $block]
 set nets_before  [net_state $block]
-global_route -start_incremental
-
-# The incremental router routes the nets that change in this session. The
-# ECO's own nets changed in earlier sessions, so each is touched again by
-# taking one pin off and on.
-set marked 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} {
-    continue
-  }
-  set pin [lindex [$net getITerms] 0]
-  $pin disconnect
-  $pin connect $net
-  incr marked
-}
-utl::info FLW 984 "repair: $marked unrouted nets marked for the incremental router"
 
 
 proc report_state {label} {
@@ -174,7 +158,21 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 983 "repair: [dict size $changed] cells new, moved or resized, $cleared routed nets cleared"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_dosemax_congestion.rpt
+# The incremental router routes only nets that change in its own session,
+# and the ECO's nets changed in earlier ones (2,229 of them had no guide after
+# the first trial round), so every net is routed globally again, which takes some
+# 20 s here. Routed nets keep their wires, which the detailed router reuses.
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_dosemax_congestion_$::env(PEC_ROUND).rpt
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  utl::error FLW 988 "repair: $unguided unrouted nets without a global route"
+}
 report_checks -path_delay max -group_path_count 5 -digits 1 -format end
 report_checks -path_delay min -group_path_count 5 -digits 1 -format end
 
