@@ -35,7 +35,24 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The first ECO placed new cells in the channel between the dose banks, at
+# their read data pins, and detailed routing then stalled on five markers
+# against the supply straps there. A blockage over the band of the SRAMs,
+# from their lower edge up, keeps the new cells in the rows below it.
+set band_bottom ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set bottom [[$inst getBBox] yMin]
+    if {$band_bottom eq "" || $bottom < $band_bottom} {
+      set band_bottom $bottom
+    }
+  }
+}
+set core [$block getCoreArea]
+set band [odb::dbBlockage_create $block [$core xMin] $band_bottom [$core xMax] [$core yMax]]
+
 detailed_placement -max_displacement {120 90}
+odb::dbBlockage_destroy $band
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
