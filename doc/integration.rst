@@ -317,3 +317,29 @@ Views check                            reads neither the GDS nor the ``shift`` c
 M9 over the block                      the abstract obstructs it, so the ASIC's straps must be drawn
                                        over the supply pins (Section 4)
 =====================================  ==================================================================
+
+12 Release 1.1
+==============
+
+Release 1.1 changes the block for the integrator as listed in the following
+table. Nothing else changes at the ports: pins, pin order, outline, port
+registers and port budgets are those of release 1.0, and the frozen check of
+the ECO's sign-off holds the ports, pins, pin order, outline, placement and
+clock tree to release 1.0's final database.
+
+==========================  ==============================================================
+Item                        Change
+==========================  ==============================================================
+Register map                DOSEMAX at 0x18, read-only, the largest dose of the tile that
+                            TILES last counted. An access at 0x18 no longer gives PSLVERR.
+ID                          0x5045_4302 (version 2), against 0x5045_4301 in release 1.0
+Software                    read TILES, then DOSEMAX, and TILES again where a tile may end
+                            between the reads (interface specification, Section 7)
+Timing and physical views   to come from the ECO's final database, written by
+                            ``make dosemax-views`` into ``build/views_dosemax``
+==========================  ==============================================================
+
+Release 1.1 is not signed off, and its views have not been written yet
+(``runs/15_dosemax_eco.rst``). Until they are, release 1.0's views of
+Section 2 are the only hand-off views, and they describe a block without
+DOSEMAX.

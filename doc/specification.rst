@@ -1048,9 +1048,10 @@ in a session of its own (``make dosemax-eco``):
 2. The new ``clk`` flops get leaf buffers of their own, the new ``pclk``
    flops join the nearest ``pclk`` leaves, and every new flop is stitched
    into the middle of its nearest chain (Section 11.4).
-3. Only the new cells are legalized, with every release cell locked. The
-   worst new paths and a picture of the new cells are written before any
-   repair.
+3. Only the new cells are legalized, with every release cell locked and a
+   blockage over the SRAM band, so that they go into the rows below the
+   SRAMs and not into the channels between the banks. The worst new paths
+   and a picture of the new cells are written before any repair.
 4. Slew, setup and hold are repaired with 9 ps of hold margin and the clk
    inputs also counted from sign-off's fast-corner reference register, the
    changed nets are routed, and the same repair runs again on the extraction

@@ -46,10 +46,20 @@ Run  Stage               Setup WNS   Setup TNS     Hold WNS    Overflow      DRC
 20   routed, sign-off    +9.2 ps     0             +4.2 ps     0             0           9,962 um2   Sign-off from a Clean Checkout
 21   ECO on run 20       +8.3 ps     0             +4.1 ps     n/a           0           9,967 um2   Port Registers on the Routed Slow Corner
 22   routed, release     +8.3 ps     0             +4.1 ps     0             0           9,967 um2   Release 1.0 from a Clean Checkout
+23   routed, rebuilt     +8.3 ps     0             +4.1 ps     0             0           9,967 um2   Release 1.1, the DOSEMAX ECO
+24   DOSEMAX ECO, trial  +20.3 ps    0             +7.8 ps     n/a           open nets   n/a         Release 1.1, the DOSEMAX ECO
+25   DOSEMAX ECO, route  +20.3 ps    0             +7.8 ps     n/a           5, stopped  n/a         Release 1.1, the DOSEMAX ECO
 ===  ==================  ==========  ============  ==========  ============  ==========  ==========  ==========================================
 
 [1] The floorplan's repair with wire-load estimates found no setup
 violation, which says little, so no synthesis slack is listed.
+
+Run 23 rebuilt release 1.0 from a clean checkout of commit 0b79c76, with
+databases equal to run 22's, so its figures are run 22's. Runs 24 and 25
+are the DOSEMAX ECO of release 1.1 on that database; their figures are the
+ECO's first repair round, on the release's extraction and with the ECO's
+own nets unextracted. Run 24 left 2,229 new nets unrouted, and run 25 was
+stopped in detailed routing at 5 markers.
 
 Run 21 is the ECO and final stages of commit 0123eed on run 20's routed
 database, which that commit rebuilds unchanged up to detailed routing, and

@@ -12,7 +12,8 @@ SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks, for
 
 ![Routed layout](runs/route_layout.png)
 
-The design is signed off. One `make signoff` in a clean checkout of commit
+Release 1.0 is signed off; release 1.1 is not yet (section Release 1.1).
+One `make signoff` in a clean checkout of commit
 7cbf8eb (flow run 22, `runs/14_release.rst`) built it to GDS, ran
 `signoff run signoff/pec_engine.toml` in both modes and at all three corners,
 and ran every project check, the port-register arrivals and the hand-off
@@ -38,6 +39,43 @@ in the integration notes, Section 2) and passed `make views-check`, eight
 copies at a top timed at SS and FF with +16.4 ps of setup and +20.9 ps of
 hold at the worst port. What is signed off, and what stays open, is given
 below and in the integration notes, Section 11.
+
+## Release 1.1
+
+Release 1.1 adds the read-only register DOSEMAX at 0x18, the largest dose of
+the last completed tile, and raises the block ID to 0x5045_4302 (interface
+specification, register map). It is made as an ECO on release 1.0's routed
+database, with release 1.0 still built exactly as before: the RTL and
+testbench changes are the patches `eco/dosemax/rtl.patch` and
+`eco/dosemax/tb.patch`, which `make dosemax-sources` applies to a copy in
+`build/dosemax/src`, and `flow/`, `constraints/`, `rtl/` and `tb/` stay as
+released. `make dosemax-final` synthesizes the patched RTL, brings the
+changed registers' cones into release 1.0's final database, stitches the new
+flops into the chains, legalizes only the new cells, repairs and routes in
+two rounds and writes the GDS; `make signoff-dosemax` then runs
+`signoff run signoff/pec_engine_dosemax.toml` and the project's checks on
+the ECO database (`scripts/signoff_dosemax.sh`). The plan is in the
+specification, Section 11, and its review in the design review, Section 4.
+
+Release 1.1 is not signed off. What was measured (`runs/15_dosemax_eco.rst`):
+
+- Release 1.0 rebuilt from a clean checkout (flow run 23) with the same
+  SHA-256 for all seven databases as flow run 22.
+- The patch adds 1,580 synthesized cells, 310 of them flops. The ECO
+  replaces the cones of 17 registers (`apb_prdata[15:0]`, `apb_pslverr`),
+  adds 310 flops, removes 55 dead gates, and proved 669 restructured cones
+  equal by SAT.
+- On the ECO configuration, lock, design, bench (tile 1,895 cycles),
+  coverage (100% lines and branches) and mutants (29 of 30, 19 of 20) pass,
+  and the frozen check passed on run 24's repaired database with 2,451 cells
+  added.
+- The first ECO route from the clean checkout (run 25) stopped at 5 router
+  markers between the dose banks, where the new cells had been legalized. A
+  blockage over the SRAM band now keeps them out; that run (26) had not
+  finished routing when this was written, so timing, layout, DRC, LVS,
+  power, IR drop, the port arrivals, the scan shift and the views of
+  release 1.1 are not yet measured. The row `release_1_1_signoff` in
+  `signoff/pending` holds it open.
 
 ## Targets
 
@@ -102,9 +140,12 @@ the planted-fault runs of the bench (`make bench-faults`, about 2.5 minutes),
 the term-loop latency check, the flow through placement, the flow checks
 (unmatched constraint names, unconstrained endpoints, macro legality, supply
 connections), `signoff run --early` on the placed database and the floorplan
-check. It ends with a line 'N passed, N failed'. `.ci/run` installs what is
+check. It also applies the release 1.1 patches and runs
+`signoff run signoff/pec_engine_dosemax.toml --only lock,design,bench` on
+them. It ends with a line 'N passed, N failed'. `.ci/run` installs what is
 missing and calls `make ci` with an empty HOME; it took 19 minutes on
-8 threads for the release commit.
+8 threads for the release commit, and 19.5 minutes for commit eb269aa with
+the release 1.1 steps.
 
 `make signoff` builds the design to GDS, ECO included, and then runs
 `scripts/signoff_all.sh`: `signoff run signoff/pec_engine.toml` in every mode
