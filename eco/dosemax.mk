@@ -66,7 +66,7 @@ DOSEMAX_INPUTS   = $(DOSEMAX_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.odb $(
                    $(FLOW_CONFIG) $(DOSEMAX_CONFIG) flow/set_rc.tcl flow/pec_engine_flow.sdc flow/eco_route.tcl \
                    constraints/pec_engine_func.sdc constraints/pec_engine_common.sdc \
                    eco/dosemax/eco.sh eco/dosemax/transplant.py eco/dosemax/stitch.py eco/dosemax/legalize.tcl \
-                   eco/dosemax/report_new.tcl eco/dosemax/fast_reference.tcl eco/dosemax/repair.tcl flow/extract_spef.tcl
+                   eco/dosemax/records.tcl eco/dosemax/report_new.tcl eco/dosemax/fast_reference.tcl eco/dosemax/repair.tcl flow/extract_spef.tcl
 
 .PHONY: dosemax-eco
 
@@ -95,7 +95,7 @@ dosemax-final: dosemax-eco
 
 dosemax-final-report:
 	@bash flow/stage.sh $(FLOW_STAMPS)/dosemax-final-report $(DOSEMAX_REPORTS)/eco_final_new_cells.png \
-	  $(DOSEMAX_RESULTS)/6_final.odb eco/dosemax/report_final.tcl $(DOSEMAX_RESULTS)/eco_transplant.json \
+	  $(DOSEMAX_RESULTS)/6_final.odb eco/dosemax/report_final.tcl eco/dosemax/records.tcl $(DOSEMAX_RESULTS)/eco_transplant.json \
 	  $(DOSEMAX_RESULTS)/eco_stitch.json -- \
 	  env PEC_DB=$(abspath $(DOSEMAX_RESULTS)/6_final.odb) PEC_REPORTS=$(abspath $(DOSEMAX_REPORTS)) \
 	  PEC_TRANSPLANT_JSON=$(abspath $(DOSEMAX_RESULTS)/eco_transplant.json) \

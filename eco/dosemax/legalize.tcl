@@ -3,17 +3,11 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
-package require json
 
 read_db $::env(PEC_STITCH_DB)
 set block [ord::get_db_block]
 
-proc read_record {path} {
-  set channel [open $path]
-  set record [json::json2dict [read $channel]]
-  close $channel
-  return $record
-}
+source [file join [file dirname [info script]] records.tcl]
 set record [read_record $::env(PEC_TRANSPLANT_JSON)]
 set stitch [read_record $::env(PEC_STITCH_JSON)]
 set new_names [concat [dict get $record new_gates] [dict keys [dict get $record new_flops]] \

@@ -20,13 +20,7 @@ set hold_margin $::env(PEC_HOLD_MARGIN)
 # loads were all release flops, which repair_design must buffer. A release
 # cell that is resized stays where it is unless legalization moves it, and
 # the frozen check of sign-off lists both.
-package require json
-proc read_record {path} {
-  set channel [open $path]
-  set record [json::json2dict [read $channel]]
-  close $channel
-  return $record
-}
+source [file join [file dirname [info script]] records.tcl]
 set record [read_record $::env(PEC_TRANSPLANT_JSON)]
 set stitch [read_record $::env(PEC_STITCH_JSON)]
 set release_names [dict create]

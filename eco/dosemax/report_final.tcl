@@ -2,19 +2,13 @@
 # report_final.tcl : pictures of the ECO's final layout
 # ==============================================================================
 
-package require json
 
 read_db $::env(PEC_DB)
 set block [ord::get_db_block]
 set reports $::env(PEC_REPORTS)
 file mkdir $reports
 
-proc read_record {path} {
-  set channel [open $path]
-  set record [json::json2dict [read $channel]]
-  close $channel
-  return $record
-}
+source [file join [file dirname [info script]] records.tcl]
 set record [read_record $::env(PEC_TRANSPLANT_JSON)]
 set stitch [read_record $::env(PEC_STITCH_JSON)]
 

@@ -5,7 +5,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-package require json
 
 read_db $::env(PEC_DB)
 source $::env(LAYER_PARASITICS_FILE)
@@ -13,12 +12,7 @@ set block [ord::get_db_block]
 set reports $::env(PEC_REPORTS)
 file mkdir $reports
 
-proc read_record {path} {
-  set channel [open $path]
-  set record [json::json2dict [read $channel]]
-  close $channel
-  return $record
-}
+source [file join [file dirname [info script]] records.tcl]
 set record [read_record $::env(PEC_TRANSPLANT_JSON)]
 set stitch [read_record $::env(PEC_STITCH_JSON)]
 set new_flops [dict keys [dict get $record new_flops]]
