@@ -167,4 +167,7 @@ LVS, power and IR drop, its equivalence and gate-level checks, the port
 arrivals, the scan shift, the views and the views check are not yet
 measured, and release 1.1 is not signed off. Run 26, the ECO with the band
 blockage, was started from the clean checkout at commit c8d1194 as these
-records were written; its result is not recorded here.
+records were written. Its first repair round gave the same figures as run
+25's, and its first detailed route had gone from 11,416 markers to 4,433 in
+three iterations (run 25: 10,348 to 3,691) when the session ended; its
+result is not recorded here.

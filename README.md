@@ -145,7 +145,8 @@ check. It also applies the release 1.1 patches and runs
 them. It ends with a line 'N passed, N failed'. `.ci/run` installs what is
 missing and calls `make ci` with an empty HOME; it took 19 minutes on
 8 threads for the release commit, and 19.5 minutes for commit eb269aa with
-the release 1.1 steps.
+the release 1.1 steps (27 minutes for commit fb806eb, with an ECO route
+running beside it on the same machine).
 
 `make signoff` builds the design to GDS, ECO included, and then runs
 `scripts/signoff_all.sh`: `signoff run signoff/pec_engine.toml` in every mode
