@@ -32,13 +32,15 @@ step() {
 # The release databases must be those of flow run 22
 step release-databases sha256sum --check eco/dosemax/release_1_0.sha256
 
-step frozen-table    make --no-print-directory dosemax-frozen
+step frozen-table    make --no-print-directory -o dosemax-final dosemax-frozen
 step signoff         signoff run signoff/pec_engine_dosemax.toml -j "$jobs"
 step bench-faults    make --no-print-directory dosemax-bench-faults
 step scan-shift      make --no-print-directory dosemax-scan-shift
 step four-state      make --no-print-directory dosemax-four-state
 step port-arrival    make --no-print-directory dosemax-port-arrival FLOW_THREADS=4
-step views           make --no-print-directory dosemax-views FLOW_THREADS="$jobs"
+# The stage digests cover the thread count, so the views must not remake the
+# final database: with another count every release stage would run again.
+step views           make --no-print-directory -o dosemax-final dosemax-views FLOW_THREADS="$jobs"
 step views-check     make --no-print-directory dosemax-views-check
 step views-bad-pin   make --no-print-directory dosemax-views-check-bad BAD=pin
 step views-bad-port  make --no-print-directory dosemax-views-check-bad BAD=port

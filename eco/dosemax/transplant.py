@@ -587,6 +587,32 @@ while work:
 info(4, f"{len(swept)} dead gates of the old cones removed")
 
 # ==============================================================================
+# Module instances
+# ==============================================================================
+
+# OpenSTA finds a cell of the flow's sessions by its module instances, and
+# read_spef drops the parasitics of every net with a pin under a missing one:
+# without u_dose_max, the first ECO's repairs saw its nets with no wire and
+# missed 286 scan enable pins at 0.64 ns of slew. Each new unit therefore
+# gets the module instance that it has in the patched netlist.
+patched_masters = {mod.getHierarchicalName(): mod.getMaster().getName() for mod in patched_block.getModInsts()}
+made_modules = []
+for path in sorted({name.rpartition("/")[0] for name in [inst.getName() for inst in copied.values()] + added}):
+    parts = path.split("/") if path else []
+    for depth in range(1, len(parts) + 1):
+        here = "/".join(parts[:depth])
+        if block.findModInst(here) is not None:
+            continue
+        if here not in patched_masters:
+            fail(f"module instance {here} is not in the patched netlist")
+        parent = block.getTopModule() if depth == 1 else block.findModInst("/".join(parts[:depth - 1])).getMaster()
+        module = odb.dbModule_create(block, patched_masters[here])
+        if module is None or odb.dbModInst_create(parent, module, parts[depth - 1]) is None:
+            fail(f"module instance {here} could not be made")
+        made_modules.append(here)
+info(8, f"module instances made: {', '.join(made_modules) if made_modules else 'none'}")
+
+# ==============================================================================
 # First placement
 # ==============================================================================
 
