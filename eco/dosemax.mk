@@ -66,7 +66,8 @@ DOSEMAX_INPUTS   = $(DOSEMAX_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.odb $(
                    $(FLOW_CONFIG) $(DOSEMAX_CONFIG) flow/set_rc.tcl flow/pec_engine_flow.sdc flow/eco_route.tcl \
                    constraints/pec_engine_func.sdc constraints/pec_engine_common.sdc \
                    eco/dosemax/eco.sh eco/dosemax/transplant.py eco/dosemax/stitch.py eco/dosemax/legalize.tcl \
-                   eco/dosemax/records.tcl eco/dosemax/report_new.tcl eco/dosemax/fast_reference.tcl eco/dosemax/repair.tcl flow/extract_spef.tcl
+                   eco/dosemax/records.tcl eco/dosemax/report_new.tcl eco/dosemax/fast_reference.tcl eco/dosemax/repair.tcl \
+                   eco/dosemax/route_clean.tcl flow/extract_spef.tcl
 
 .PHONY: dosemax-eco
 

@@ -1,9 +1,9 @@
 .. =============================================================================
-.. 15_dosemax_eco.rst : the DOSEMAX ECO of release 1.1, runs 23 to 26
+.. 15_dosemax_eco.rst : the DOSEMAX ECO of release 1.1, runs 23 to 27
 .. =============================================================================
 
 ============================================
-Release 1.1, the DOSEMAX ECO (Runs 23 to 26)
+Release 1.1, the DOSEMAX ECO (Runs 23 to 27)
 ============================================
 
 1 Release 1.0 Rebuilt
@@ -159,15 +159,200 @@ run once on run 24's repaired database, with a frozen table written by
 ``cells_moved`` 2 and ``nets_rerouted`` 455. Without the table it failed
 with ``placement: 57 changes`` and ``clock_tree: 326 changes``.
 
-5 Not Run
+5 ECO to GDS (Runs 26 and 27)
+=============================
+
+Run 26, the ECO with the band blockage, was stopped by the end of a session
+in its first detailed route. Run 27 is the same command,
+``make dosemax-final FLOW_THREADS=8`` in run 23's checkout at commit 645f9a0,
+and reached the final database and GDS. Its steps gave:
+
+::
+
+   [INFO FLW-0971] legalize: 2305 new cells placed, 69721 release cells held
+   [INFO FLW-0987] fast reference: worst hold from the clk inputs 3.7 ps
+   [INFO FLW-0982] repair after: setup worst 20.3 ps total 0.0 ps, hold worst 7.8 ps total 0.0 ps
+   [INFO FLW-0987] fast reference: worst hold from the clk inputs 11.7 ps
+   [INFO FLW-0982] repair before: setup worst -37.2 ps total -851.8 ps, hold worst -24.0 ps total -757.0 ps
+   [INFO RSZ-0032] Inserted 248 hold buffers.
+   [INFO FLW-0982] repair after: setup worst 5.5 ps total 0.0 ps, hold worst 9.1 ps total 0.0 ps
+   [INFO FLW-0983] repair: 2708 cells new, moved or resized, 2923 routed nets cleared
+
+The two detailed routes are the bulk of the stage, as the following table
+shows.
+
+=================  ======================  ==========  ===========
+Route              Markers                 Time        Peak memory
+=================  ======================  ==========  ===========
+first round        11,416 to 1, 60 passes  111 min     26.7 GB
+second round       10,162 to 1, 53 passes  64 min      26.7 GB
+=================  ======================  ==========  ===========
+
+Both ended on one marker that the router kept through some 40 passes:
+
+::
+
+   violation type: Metal Spacing
+     srcs: inst:u_dose_bank0/u_ram net:u_term/_03023_
+     bbox = (182.9160, 79.0430) - (182.9340, 79.0560) on Layer M3
+
+``u_term/_03023_`` is a release net from a gate in the channel between the
+dose banks to a flop below ``u_dose_bank0``. The ECO's cells took the
+tracks that it had used, and its new route runs along the SRAM's lower edge.
+Most of the router's time went into the same place: after the first pass,
+879 of 1,146 markers lay in the 20 um square below the channel between the
+dose banks, where legalization had packed the new cells to 76% of the
+area (309 new cells in one 10 um square, against about 50% in the rows
+below). The picture of the final new cells (``runs/dosemax_final_new_cells.png``)
+shows their wires crowding that channel.
+
+6 Sign-off of Run 27
+====================
+
+``make dosemax-frozen`` wrote the frozen table from run 27's records and
+database (55 removed, 2 moved, 310 flops and 16 leaf buffers added), and
+``signoff run signoff/pec_engine_dosemax.toml -j 6`` then took 24 minutes
+and ended:
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 165 s
+         fail slew/func/SS: 286 pins over; worst u_dose_max/s1_max[7]$_DFF_P_/SE 0.6402 ns (at most 0.32)
+   PASS  frozen       7 of 7 items passed, 191 s
+   FAIL  routing      5 of 6 items passed, 982 s
+         fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: inst:u_dose_bank0/u_ram and u_term/_03023_ at 182.961 79.049 um
+   PASS  drc          3 of 3 items passed, 1288 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 129 s
+   SIGNOFF FAIL pec_engine-dosemax (not signed off): 28 passed; failed: routing, electrical, record; not applicable: antenna, rebuilt, levels
+
+Every other check passed, timing, equivalence, LVS, DRC, crossings,
+gate-level simulation, power and IR drop among them. The check ``record``
+failed because ``runs/signoff.csv`` holds no row for ``pec_engine-dosemax``
+yet, and one is recorded only from a passing run. The frozen figures were
+``cells_added`` 2,705 (goal at most 3,160), ``cells_removed`` 55,
+``cells_resized`` 5, ``cells_moved`` 2 and ``nets_rerouted`` 4,812.
+
+The release and the ECO compare as follows, both from sign-off (release
+1.0 from flow run 22, release 1.1 from run 27; functional mode).
+
+==============================  ===============  ===============
+Figure                          Release 1.0      Run 27
+==============================  ===============  ===============
+setup, SS                       +8.3 ps          +7.2 ps
+setup, TT                       +105.5 ps        +104.8 ps
+setup, FF                       +147.5 ps        +147.2 ps
+hold, SS                        +13.6 ps         +10.4 ps
+hold, TT                        +9.4 ps          +8.9 ps
+hold, FF                        +4.1 ps          +0.003 ps
+hold at the coverage inputs,    +4.1 ps          +11.8 ps
+FF
+port register skew, clk, SS     26.1 ps          30.0 ps
+port register skew, clk, TT     23.8 ps          19.5 ps
+port register skew, clk, FF     25.0 ps          20.7 ps
+power, workload, TT             69.93 mW         71.18 mW
+IR drop, VDD and VSS            1.705%, 1.700%   1.705%, 1.699%
+cell area                       9,967 um2        10,307 um2
+wire length                     397,536 um       437,190 um
+router markers                  0                1
+==============================  ===============  ===============
+
+The hold at the coverage inputs is the worst hold of a ``cov_*`` or
+``dose_ready`` input path in sign-off's FF timing (``cov_data[15]`` in run
+27, ``cov_data[13]`` in release 1.0). It now exceeds the 9 ps margin that
+the repair aims at. The worst hold at FF, +0.003 ps, is a scan path into
+``u_dose_max/running_max[4]`` that the repair could not see, as explained
+below.
+
+7 Unannotated ECO Nets
+======================
+
+The slew failures are all on scan enable pins of the new flops. Each new
+flop took the scan enable net of its chain neighbour, and ``net5933`` (the
+release buffer ``place5970``, BUFx6f) then drove 108 pins, 60 um apart.
+An OpenROAD session on the final database with the ECO's own SPEF read the
+same pin at 229.6 ps with no wire capacitance, and
+``report_parasitic_annotation`` listed ``place5970/Y`` among 580
+unannotated drivers. ``read_spef`` had dropped 1,001 lines with warnings
+such as:
+
+::
+
+   [WARNING STA-1648] .../6_final.spef line 1443065, instance u_dose_max/s1_max\[48\]$_DFF_P_:SE not found.
+
+OpenSTA finds a cell of a hierarchical database through its module
+instances, and the transplant had made none for ``u_dose_max``. With the
+module instance created in the same session, the net read 25.2 fF of wire
+and 640.2 ps of slew, sign-off's figure. Every repair of the ECO had seen
+the ``u_dose_max`` nets without wires, so it missed these slews, and it
+timed the hold paths into the new flops short (+0.003 ps at FF in sign-off
+against the 9 ps margin).
+
+Two changes follow, neither yet run through a full ECO:
+
+- The transplant now gives each new unit the module instance that it has
+  in the patched netlist (``ECO-0008``).
+- A last step, ``eco/dosemax/route_clean.tcl``, takes off each signal net
+  that a marker of the last route names, and routes it globally and in
+  detail again.
+
+The last step was tried twice on run 27's routed database. Taking off
+every net whose global route passed within 4 um of the marker (401 nets)
+stopped the router in its third pass:
+
+::
+
+   [ERROR DRT-1231] Pin u_term/g_lane\[1\].dose_stage3\[0\]$_DFF_P_/SI does not have access point
+
+Taking off only ``u_term/_03023_``, the net that the marker names (an
+earlier form of the script, which selected the nets by a search over all of
+them rather than by name lookup), the router went from 37 markers to 0 in six passes and 20.5 minutes
+(``DRT-0198 Complete detail routing``).
+
+8 Project Checks of Run 27
+==========================
+
+The project's checks that ``make signoff-dosemax`` runs after sign-off were
+run one at a time on run 27's database, with the results in the following
+table. The bench faults and the four-state run need only the patched
+sources.
+
+==============================  ======  ==========================================
+Check                           Result  Figures
+==============================  ======  ==========================================
+``make dosemax-bench-faults``   PASS    16 builds and 55 runs in 218 s
+``make dosemax-four-state``     PASS
+``make dosemax-port-arrival``   PASS    clk at SS from -29.8 to +21.4 ps of the
+                                        mean (limit 30 ps), at FF -12.3 to +20.8
+``make dosemax-scan-shift``     PASS    32 chains, simulation 113 s
+``make dosemax-views``          done    344 s on 6 threads
+``make dosemax-views-check``    PASS    eight copies at a top: setup +18.5 ps
+                                        at SS, hold +23.8 ps at FF
+==============================  ======  ==========================================
+
+The port registers of ``clk`` at SS now reach -29.8 ps of the mean
+(``u_output/out_done``), 0.2 ps inside the limit, against -24.8 ps in
+release 1.0. The 310 new flops and their 16 leaf buffers moved the mean
+arrival to 394.3 ps. Sign-off's own port skew read 30.0 ps at SS (limit
+44.4 ps).
+
+The views target depends on ``dosemax-final``, and the stage digests cover
+the thread count, so a first call with ``FLOW_THREADS=4`` started the
+release stages again from synthesis in this checkout. It was stopped in the
+floorplan stage, the seven release databases still had their SHA-256
+(``sha256sum --check eco/dosemax/release_1_0.sha256``), and the views were
+then written with ``make -o dosemax-final dosemax-views``. Only one thread
+count must be used in a checkout, as ``make signoff-dosemax`` does.
+
+9 Not Run
 =========
 
-No run has reached the ECO's final database, so its timing, layout, DRC,
-LVS, power and IR drop, its equivalence and gate-level checks, the port
-arrivals, the scan shift, the views and the views check are not yet
-measured, and release 1.1 is not signed off. Run 26, the ECO with the band
-blockage, was started from the clean checkout at commit c8d1194 as these
-records were written. Its first repair round gave the same figures as run
-25's, and its first detailed route had gone from 11,416 markers to 4,433 in
-three iterations (run 25: 10,348 to 3,691) when the session ended; its
-result is not recorded here.
+Release 1.1 is not signed off. The next ECO run, with both changes of
+Section 7, must rebuild the stage from the transplant on (about 3 hours on 8
+threads, most of it in the two detailed routes), and then pass
+``make signoff-dosemax`` from the clean checkout. The transplant with the
+module instance was run once on its own: it made ``u_dose_max`` and wrote
+the same record as run 27's (1,979 gates, 310 flops, 55 removed).
+Sign-off's ``record`` check then needs a row for ``pec_engine-dosemax`` in
+``runs/signoff.csv``, which ``signoff run signoff/pec_engine_dosemax.toml
+--record`` writes from a run that passes everything else.

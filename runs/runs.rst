@@ -49,6 +49,8 @@ Run  Stage               Setup WNS   Setup TNS     Hold WNS    Overflow      DRC
 23   routed, rebuilt     +8.3 ps     0             +4.1 ps     0             0           9,967 um2   Release 1.1, the DOSEMAX ECO
 24   DOSEMAX ECO, trial  +20.3 ps    0             +7.8 ps     n/a           open nets   n/a         Release 1.1, the DOSEMAX ECO
 25   DOSEMAX ECO, route  +20.3 ps    0             +7.8 ps     n/a           5, stopped  n/a         Release 1.1, the DOSEMAX ECO
+26   DOSEMAX ECO, route  +20.3 ps    0             +7.8 ps     n/a           stopped     n/a         Release 1.1, the DOSEMAX ECO
+27   DOSEMAX ECO, final  +7.2 ps     0             +0.003 ps   n/a           1           10,307 um2  Release 1.1, the DOSEMAX ECO
 ===  ==================  ==========  ============  ==========  ============  ==========  ==========  ==========================================
 
 [1] The floorplan's repair with wire-load estimates found no setup

@@ -59,4 +59,10 @@ mv "$out/5_route.odb" "$out/eco_routed_first.odb"
 PEC_EXTRACT_DB=$out/eco_routed_first.odb PEC_EXTRACT_SPEF=$out/eco_routed_first.spef \
   "$@" RUN_SCRIPT="$PWD/flow/extract_spef.tcl" RUN_LOG_NAME_STEM=eco_6_extract run
 repair_round 7 "$out/eco_routed_first.odb" "$out/eco_routed_first.spef" "$@"
-[ -f "$out/5_route.odb" ]
+
+# The router can end on a marker that its own iterations never clear: run 27
+# kept one against an SRAM's edge for 40 of them. The nets that the markers
+# name are routed again from scratch.
+PEC_DB_IN=$out/5_route.odb PEC_DB_OUT=$out/eco_route_clean.odb PEC_DRC_REPORT=$reports/5_5_eco_route_drc.rpt \
+  "$@" RUN_SCRIPT="$PWD/eco/dosemax/route_clean.tcl" RUN_LOG_NAME_STEM=eco_8_route_clean run
+mv "$out/eco_route_clean.odb" "$out/5_route.odb"

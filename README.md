@@ -65,17 +65,21 @@ Release 1.1 is not signed off. What was measured (`runs/15_dosemax_eco.rst`):
   replaces the cones of 17 registers (`apb_prdata[15:0]`, `apb_pslverr`),
   adds 310 flops, removes 55 dead gates, and proved 669 restructured cones
   equal by SAT.
-- On the ECO configuration, lock, design, bench (tile 1,895 cycles),
-  coverage (100% lines and branches) and mutants (29 of 30, 19 of 20) pass,
-  and the frozen check passed on run 24's repaired database with 2,451 cells
-  added.
-- The first ECO route from the clean checkout (run 25) stopped at 5 router
-  markers between the dose banks, where the new cells had been legalized. A
-  blockage over the SRAM band now keeps them out; that run (26) had not
-  finished routing when this was written, so timing, layout, DRC, LVS,
-  power, IR drop, the port arrivals, the scan shift and the views of
-  release 1.1 are not yet measured. The row `release_1_1_signoff` in
-  `signoff/pending` holds it open.
+- ECO run 27 (`make dosemax-final` from the clean checkout at commit
+  645f9a0) reached GDS. Its sign-off gave SIGNOFF FAIL with 28 checks
+  passed, timing at every corner, frozen (2,705 cells added, 55 removed, 5
+  resized, 2 moved), the goals, equivalence, LVS, DRC, power (71.18 mW)
+  and IR drop (1.71%) among them. It failed on 286 scan enable pins of the
+  new flops at up to 0.64 ns of slew (limit 0.32 ns), on one router marker
+  against `u_dose_bank0`'s edge, and on `record`, which has no row for
+  the ECO until a run passes. Hold at FF is +0.003 ps, on a scan path into
+  the new logic; the coverage inputs hold by +11.8 ps at FF.
+- The slews were missed because the ECO's repairs read its SPEF without
+  the `u_dose_max` nets, whose module instance the transplant had not
+  made. The transplant now makes it, and a last routing step reroutes each
+  net that a marker of the router names (on run 27's database: 0 markers
+  after 20.5 minutes). Neither change has yet run through a full ECO; the row `release_1_1_signoff` in
+  `signoff/pending` holds the release open.
 
 ## Targets
 
