@@ -308,6 +308,30 @@ Taking off only ``u_term/_03023_``, the net that the marker names (an
 earlier form of the script, which selected the nets by a search over all of
 them rather than by name lookup), the router went from 37 markers to 0 in six passes and 20.5 minutes
 (``DRT-0198 Complete detail routing``).
+With that database in place of run 27's final one,
+``signoff run signoff/pec_engine_dosemax.toml -D variant=dosemax_clean
+--only routing`` on its own ``--out`` gave ``PASS routing 6 of 6 items
+passed``.
+
+Round 7's repair was also run again on run 27's first-round database, with
+the module instance made at the start of the session. It then read 368
+scan enable pins over the limit (up to 628 ps) before repair_design, which
+inserted 15 buffers in 8 nets, and the hold repair inserted 67 buffers
+where run 27's had needed 248, because the new flops' paths now carry their
+wires:
+
+::
+
+   [INFO FLW-0982] repair before: setup worst -37.2 ps total -851.8 ps, hold worst -23.2 ps total -140.8 ps
+   [INFO RSZ-0038] Inserted 15 buffers in 8 nets.
+   [INFO RSZ-0032] Inserted 67 hold buffers.
+   [INFO FLW-0982] repair after: setup worst 5.5 ps total 0.0 ps, hold worst 9.1 ps total 0.0 ps
+
+A slow-corner session on the repaired database, with the first round's SPEF,
+still read 39 scan enable pins at up to 334 ps. That SPEF predates the
+repair's buffers, so it gives the split nets their old wires, and the figure
+is not sign-off's. Whether any slew is left is known only after the next
+ECO's route and sign-off.
 
 8 Project Checks of Run 27
 ==========================
