@@ -78,8 +78,9 @@ Release 1.1 is not signed off. What was measured (`runs/15_dosemax_eco.rst`):
   the `u_dose_max` nets, whose module instance the transplant had not
   made. The transplant now makes it, and a last routing step reroutes each
   net that a marker of the router names (on run 27's database: 0 markers
-  after 20.5 minutes, and sign-off's routing check passed). Neither change has yet run through a full ECO; the row `release_1_1_signoff` in
-  `signoff/pending` holds the release open.
+  after 20.5 minutes, and sign-off's routing check passed). Neither
+  change has yet run through a full ECO, and the row `release_1_1_signoff`
+  in `signoff/pending` holds the release open.
 
 ## Targets
 
