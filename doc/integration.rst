@@ -340,12 +340,13 @@ Timing and physical views   to come from the ECO's final database, written by
 ==========================  ==============================================================
 
 Release 1.1 is not signed off (``runs/15_dosemax_eco.rst``). Views written
-from ECO run 27's database by ``make dosemax-views`` passed the views check,
-eight copies at a top with +18.5 ps of setup at SS and +23.8 ps of hold at
-FF at the worst port, but that database failed sign-off on scan enable slew
-and one router marker, so its views are not handed off. Release 1.0's views
-of Section 2 remain the only hand-off views, and they describe a block
-without DOSEMAX. The clock arrivals of the 1.1 views move by a few
-picoseconds (clk mean at SS 385.7 ps in run 27's views, 380.1 ps in release
-1.0's), so the integrator must take them from ``pec_engine_clocks.csv`` of
-the signed-off run.
+from ECO run 28's database by ``make dosemax-views`` passed the views check,
+eight copies at a top with +18.5 ps of setup at SS and +23.9 ps of hold at
+FF at the worst port, but that database failed sign-off on the slew at four
+clock pins of new flops, and the port registers of ``clk`` spread to
++30.5 ps at FF, so its views are not handed off. Release 1.0's views of
+Section 2 remain the only hand-off views, and they describe a block without
+DOSEMAX. The clock arrivals of the 1.1 views move by a few picoseconds (clk
+mean at SS 386.0 ps in run 28's views, 380.1 ps in release 1.0's), so the
+integrator must take them from ``pec_engine_clocks.csv`` of the signed-off
+run.

@@ -1,9 +1,9 @@
 .. =============================================================================
-.. 15_dosemax_eco.rst : the DOSEMAX ECO of release 1.1, runs 23 to 27
+.. 15_dosemax_eco.rst : the DOSEMAX ECO of release 1.1, runs 23 to 28
 .. =============================================================================
 
 ============================================
-Release 1.1, the DOSEMAX ECO (Runs 23 to 27)
+Release 1.1, the DOSEMAX ECO (Runs 23 to 28)
 ============================================
 
 1 Release 1.0 Rebuilt
@@ -203,8 +203,9 @@ Most of the router's time went into the same place: after the first pass,
 879 of 1,146 markers lay in the 20 um square below the channel between the
 dose banks, where legalization had packed the new cells to 76% of the
 area (309 new cells in one 10 um square, against about 50% in the rows
-below). The picture of the final new cells (``runs/dosemax_final_new_cells.png``)
-shows their wires crowding that channel.
+below). The picture of the final new cells (``runs/dosemax_final_new_cells.png``,
+now from run 28, which placed them the same way) shows their wires crowding
+that channel.
 
 6 Sign-off of Run 27
 ====================
@@ -368,15 +369,174 @@ floorplan stage, the seven release databases still had their SHA-256
 then written with ``make -o dosemax-final dosemax-views``. Only one thread
 count must be used in a checkout, as ``make signoff-dosemax`` does.
 
-9 Not Run
-=========
+9 Run 28 from a Clean Checkout
+==============================
 
-Release 1.1 is not signed off. The next ECO run, with both changes of
-Section 7, must rebuild the stage from the transplant on (about 3 hours on 8
-threads, most of it in the two detailed routes), and then pass
-``make signoff-dosemax`` from the clean checkout. The transplant with the
-module instance was run once on its own: it made ``u_dose_max`` and wrote
-the same record as run 27's (1,979 gates, 310 flops, 55 removed).
-Sign-off's ``record`` check then needs a row for ``pec_engine-dosemax`` in
-``runs/signoff.csv``, which ``signoff run signoff/pec_engine_dosemax.toml
---record`` writes from a run that passes everything else.
+Run 28 is ``make signoff-dosemax FLOW_THREADS=8`` in a clean clone of commit
+05945aa on a new machine, with an empty build folder. Release 1.0 was built
+again in 88 minutes (a CI run shared the machine during placement), and the
+ECO stage started from it with both changes of Section 7. The transplant
+made the module instance, and every later session read the ECO's SPEF
+without a warning for ``u_dose_max`` (``STA-1648`` and ``STA-1650`` appear
+only in the first round, for the 55 removed gates, whose nets the release
+SPEF still holds):
+
+::
+
+   [INFO ECO-0003] transplant: 1979 gates copied, 2289 nets made, 310 flops added
+   [INFO ECO-0004] transplant: 55 dead gates of the old cones removed
+   [INFO ECO-0008] transplant: module instances made: u_dose_max
+   [INFO FLW-0971] legalize: 2305 new cells placed, 69721 release cells held
+   [INFO FLW-0987] fast reference: worst hold from the clk inputs 3.7 ps
+   [INFO FLW-0982] repair after: setup worst 20.3 ps total 0.0 ps, hold worst 7.8 ps total 0.0 ps
+   [INFO FLW-0987] fast reference: worst hold from the clk inputs 11.8 ps
+   [INFO FLW-0982] repair before: setup worst -37.2 ps total -861.5 ps, hold worst -23.2 ps total -140.8 ps
+   [INFO RSZ-0034] Found 8 slew violations.
+   [INFO RSZ-0038] Inserted 15 buffers in 8 nets.
+   [INFO RSZ-0032] Inserted 67 hold buffers.
+   [INFO FLW-0982] repair after: setup worst 5.3 ps total 0.0 ps, hold worst 9.1 ps total 0.0 ps
+
+The first round is run 27's, marker for marker. In the second round the
+repair saw the new flops' wires: it found the scan enable nets over their
+slew limit and split them, and the hold repair needed 67 buffers in place of
+248, since the hold paths into the new flops now carried their wire delay.
+
+The routes took the times in the following table, against 111 and 64
+minutes in run 27.
+
+=================  ==================  ==========  ===========
+Route              Markers             Time        Peak memory
+=================  ==================  ==========  ===========
+first round        11,416 to 1         123 min     26.8 GB
+second round       10,205 to 1         58 min      26.8 GB
+marker route       1 net, 28 to 0      18 min      27.2 GB
+=================  ==================  ==========  ===========
+
+Both rounds again ended on the M3 spacing marker between
+``u_term/_03023_`` and ``u_dose_bank0``'s lower edge, 0.1 to 0.4 um west of
+run 27's. The last step took that net off and routed it again:
+
+::
+
+   [INFO FLW-0994] route clean: 1 markers, 1 nets taken off
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+
+The final stage and GDS then took 5 minutes. Release 1.0 and the ECO
+together, from an empty build folder to the ECO's GDS, took 5 hours and 17
+minutes on 8 threads.
+
+10 Sign-off of Run 28
+=====================
+
+When the ECO's GDS was written, ``make signoff-dosemax`` was stopped at the
+start of ``scripts/signoff_dosemax.sh``, and the checkout was updated to
+commit a9fcb6d, which changes only that script (``RECORD=1``, and the
+sign-off run beside the other checks). No input of a flow stage changed.
+``make -o dosemax-final dosemax-frozen`` then found the frozen table out of
+date: the second round's slew repair had resized two more release buffers,
+which legalization moved (``place5967`` and ``place5971``). The table was
+written afresh and committed (30e14f3), and
+``RECORD=1 JOBS=8 bash scripts/signoff_dosemax.sh`` ran the sign-off and the
+project's checks. Both fixes of Section 7 held:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 126 s
+   PASS  frozen       7 of 7 items passed, 177 s
+   PASS  routing      6 of 6 items passed, 521 s
+   FAIL  clocks       14 of 16 items passed, 302 s
+           fail slew/func/TT: 73.061 ps (at most 60), u_dose_max/s0_last$_DFF_P_/CLK; 4 of 10203 pins over
+           fail slew/shift/TT: 73.061 ps (at most 60), u_dose_max/s0_last$_DFF_P_/CLK; 4 of 10203 pins over
+
+The sign-off ended:
+
+::
+
+   ERROR faults       2 of 3 items passed, 76 s
+           error port_register_early: the command fails without the fault: make: *** [eco/dosemax.mk:153: dosemax-port-arrival] Error 1
+   SIGNOFF FAIL pec_engine-dosemax (not signed off): 27 passed; failed: clocks, faults; not applicable: lock, antenna, rebuilt, levels, record
+
+The planted fault ``port_register_early`` needs ``make dosemax-port-arrival``
+to pass on the design as built, and that check failed (Section 11), so
+this item follows the port-arrival miss. ``lock`` is not applicable in a
+clone outside the project's folder, and ``record`` is not judged in a run
+with ``--record``; the ``runs/signoff.csv`` that this run wrote is not
+committed, because the run failed. The release and the ECO compare as
+follows (release 1.0 from flow run 22; functional mode).
+
+==============================  ===============  ===============  ===============
+Figure                          Release 1.0      Run 27           Run 28
+==============================  ===============  ===============  ===============
+setup, SS                       +8.3 ps          +7.2 ps          +10.3 ps
+setup, TT                       +105.5 ps        +104.8 ps        +104.8 ps
+setup, FF                       +147.5 ps        +147.2 ps        +147.7 ps
+hold, SS                        +13.6 ps         +10.4 ps         +10.4 ps
+hold, TT                        +9.4 ps          +8.9 ps          +9.3 ps
+hold, FF                        +4.1 ps          +0.003 ps        +3.6 ps
+port register skew, clk, SS     26.1 ps          30.0 ps          29.9 ps
+port register skew, clk, TT     23.8 ps          19.5 ps          24.2 ps
+port register skew, clk, FF     25.0 ps          20.7 ps          30.5 ps
+data slew, worst                270.7 ps         640.2 ps         under 320 ps
+clock-pin slew, TT              49.2 ps          under 60 ps      73.1 ps
+power, workload, TT             69.93 mW         71.18 mW         71.15 mW
+IR drop, VDD and VSS            1.705%, 1.700%   1.705%, 1.699%   1.705%, 1.699%
+cell area                       9,967 um2        10,307 um2       10,296 um2
+wire length                     397,536 um       437,190 um       436,380 um
+router markers                  0                1                0
+==============================  ===============  ===============  ===============
+
+The worst hold at FF, +3.6 ps, is the release scan path from
+``u_output/dose_data[1]`` to ``u_output/read_index[0]``, and no longer a
+path into the new flops. Sign-off's port skew of ``clk`` (30.5 ps at FF)
+is within its own limit of 44.4 ps, but not within the specification's 30 ps
+that ``make dosemax-port-arrival`` checks.
+
+The clock-pin slew miss lies on one of the 16 leaf nets that the stitch
+step gives the new ``clk`` flops. ``eco_dm_clknet_15`` is driven by
+``eco_dm_clkbuf_15`` (BUFx12f) and reaches 18 flops over 40 um (x = 156 to
+195 um, y = 64 to 77 um) with 103 um of wire, and the four flops at its far
+end see 73.1 ps at TT. The stitch step splits the new flops into groups of
+at most 20 by halving along their wider spread, with their places before
+legalization, so nothing bounds a leaf's span or wire. Run 27's sign-off
+passed the same check, so this net's wire or loads differ between the two
+runs' second rounds. That has not been traced.
+
+11 Project Checks of Run 28
+===========================
+
+The project's checks ran beside the sign-off, with the results in the
+following table.
+
+==============================  ======  ==========================================
+Check                           Result  Figures
+==============================  ======  ==========================================
+``make dosemax-bench-faults``   PASS
+``make dosemax-scan-shift``     PASS    32 chains
+``make dosemax-four-state``     PASS
+``make dosemax-port-arrival``   FAIL    clk at FF up to +30.5 ps of the mean
+                                        (``u_output/dose_data[100]``, 17
+                                        registers over 30 ps); at SS -29.9 to
+                                        +23.5 ps, at TT -18.8 to +24.2 ps
+``make dosemax-views``          done
+``make dosemax-views-check``    PASS    eight copies at a top: setup +18.5 ps
+                                        at SS, hold +23.9 ps at FF
+==============================  ======  ==========================================
+
+The port registers of ``clk`` at FF are now up to +30.5 ps after the mean of
+the 10,085 registers (mean arrival 239.1 ps), against +20.8 ps in run 27 and
+25.0 ps of spread in release 1.0. The late ones are all
+``u_output/dose_data`` flops at the east edge, which the ECO does not
+touch, so their leaf nets were rerouted in the second round or the mean
+moved with the new flops' own leaves. Which of the two it is has not been
+measured. At SS ``u_output/out_done`` stays at -29.9 ps, 0.1 ps inside the
+limit.
+
+12 Open
+=======
+
+Release 1.1 is not signed off. The next ECO run must give the new ``clk``
+flops leaf nets bounded in span, and the port-register spread at FF must be
+traced to its cause before that run, from this run's database.
+``runs/signoff.csv`` holds no row for ``pec_engine-dosemax``, because no
+run has yet passed everything else.

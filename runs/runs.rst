@@ -51,6 +51,7 @@ Run  Stage               Setup WNS   Setup TNS     Hold WNS    Overflow      DRC
 25   DOSEMAX ECO, route  +20.3 ps    0             +7.8 ps     n/a           5, stopped  n/a         Release 1.1, the DOSEMAX ECO
 26   DOSEMAX ECO, route  +20.3 ps    0             +7.8 ps     n/a           stopped     n/a         Release 1.1, the DOSEMAX ECO
 27   DOSEMAX ECO, final  +7.2 ps     0             +0.003 ps   n/a           1           10,307 um2  Release 1.1, the DOSEMAX ECO
+28   DOSEMAX ECO, final  +10.3 ps    0             +3.6 ps     n/a           0           10,296 um2  Release 1.1, the DOSEMAX ECO
 ===  ==================  ==========  ============  ==========  ============  ==========  ==========  ==========================================
 
 [1] The floorplan's repair with wire-load estimates found no setup
@@ -61,7 +62,10 @@ databases equal to run 22's, so its figures are run 22's. Runs 24 and 25
 are the DOSEMAX ECO of release 1.1 on that database; their figures are the
 ECO's first repair round, on the release's extraction and with the ECO's
 own nets unextracted. Run 24 left 2,229 new nets unrouted, and run 25 was
-stopped in detailed routing at 5 markers.
+stopped in detailed routing at 5 markers. Runs 27 and 28 reached the ECO's
+GDS, and their figures are sign-off's. Run 28 is ``make signoff-dosemax``
+from a clean checkout of commit 05945aa on a new machine, release 1.0
+included, whose seven databases again matched run 22's.
 
 Run 21 is the ECO and final stages of commit 0123eed on run 20's routed
 database, which that commit rebuilds unchanged up to detailed routing, and

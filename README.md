@@ -65,22 +65,26 @@ Release 1.1 is not signed off. What was measured (`runs/15_dosemax_eco.rst`):
   replaces the cones of 17 registers (`apb_prdata[15:0]`, `apb_pslverr`),
   adds 310 flops, removes 55 dead gates, and proved 669 restructured cones
   equal by SAT.
-- ECO run 27 (`make dosemax-final` from the clean checkout at commit
-  645f9a0) reached GDS. Its sign-off gave SIGNOFF FAIL with 28 checks
-  passed, timing at every corner, frozen (2,705 cells added, 55 removed, 5
-  resized, 2 moved), the goals, equivalence, LVS, DRC, power (71.18 mW)
-  and IR drop (1.71%) among them. It failed on 286 scan enable pins of the
-  new flops at up to 0.64 ns of slew (limit 0.32 ns), on one router marker
-  against `u_dose_bank0`'s edge, and on `record`, which has no row for
-  the ECO until a run passes. Hold at FF is +0.003 ps, on a scan path into
-  the new logic; the coverage inputs hold by +11.8 ps at FF.
-- The slews were missed because the ECO's repairs read its SPEF without
-  the `u_dose_max` nets, whose module instance the transplant had not
-  made. The transplant now makes it, and a last routing step reroutes each
-  net that a marker of the router names (on run 27's database: 0 markers
-  after 20.5 minutes, and sign-off's routing check passed). Neither
-  change has yet run through a full ECO, and the row `release_1_1_signoff`
-  in `signoff/pending` holds the release open.
+- ECO run 27 reached GDS and failed sign-off on scan enable slew of the new
+  flops, on one router marker and on `record`. The transplant now makes the
+  module instance `u_dose_max`, without which the repairs' SPEF reading
+  dropped the new nets, and a last routing step reroutes each net that a
+  marker of the router names.
+- ECO run 28 (`make signoff-dosemax FLOW_THREADS=8` from a clean checkout
+  of commit 05945aa, release 1.0 included, 5 h 17 min to the ECO's GDS)
+  ran both fixes. Its sign-off gave SIGNOFF FAIL with 27 checks passed,
+  electrical, routing (0 markers), frozen (55 removed, 4 moved), timing
+  at every corner (setup +10.3 ps at SS, hold +3.6 ps at FF), equivalence,
+  LVS, DRC, power (71.15 mW) and IR drop (1.71%) among them. It failed on
+  `clocks`, with 4 clock pins of new flops at 73.1 ps of slew at TT (limit
+  60 ps) on one of the ECO's leaf nets, and on `faults`, whose
+  port-register fault needs `make dosemax-port-arrival` to pass.
+- Of the project's checks on run 28, bench faults, scan shift, four-state,
+  views and the views check (+18.5 ps setup at SS, +23.9 ps hold at FF)
+  passed. The port-register check failed at FF: 17 `u_output/dose_data`
+  flops arrive up to +30.5 ps after the mean (limit 30 ps). The rows
+  `release_1_1_signoff` and `dosemax_port_arrival_ff` in `signoff/pending`
+  hold the release open.
 
 ## Targets
 
