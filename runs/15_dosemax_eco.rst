@@ -502,6 +502,22 @@ legalization, so nothing bounds a leaf's span or wire. Run 27's sign-off
 passed the same check, so this net's wire or loads differ between the two
 runs' second rounds. That has not been traced.
 
+Its feed is shared with the port-register miss of Section 11. An odb
+session on run 28's database traced the clock path of
+``u_output/dose_data[100]`` in both databases. Every net and buffer is
+release 1.0's but one: ``net5988``, the trunk net that ``wire6025``
+(BUFx16f, SLVT) drives to six release leaf buffers, now also feeds the new
+leaf buffers ``eco_dm_clkbuf_12`` to ``eco_dm_clkbuf_15``, with 10 loads
+for 6 and 139.0 um of wire for 125.7 um. The stitch step feeds each new
+leaf buffer from the input net of the nearest release leaf buffer, and the
+nearest was ``clkbuf_leaf_62`` to ``clkbuf_leaf_68`` for four of them. The
+added load makes ``net5988`` slower, which delays its six release leaves,
+``clkbuf_leaf_63`` of the ``u_output/dose_data`` port registers among them,
+and reaches ``eco_dm_clkbuf_15`` with a slower edge. The correction for the
+next ECO run is to give each release trunk net at most one new leaf buffer
+(or a new trunk buffer of its own) and to bound each new leaf's span; the
+delays have not yet been measured with that change.
+
 11 Project Checks of Run 28
 ===========================
 
@@ -527,16 +543,18 @@ The port registers of ``clk`` at FF are now up to +30.5 ps after the mean of
 the 10,085 registers (mean arrival 239.1 ps), against +20.8 ps in run 27 and
 25.0 ps of spread in release 1.0. The late ones are all
 ``u_output/dose_data`` flops at the east edge, which the ECO does not
-touch, so their leaf nets were rerouted in the second round or the mean
-moved with the new flops' own leaves. Which of the two it is has not been
-measured. At SS ``u_output/out_done`` stays at -29.9 ps, 0.1 ps inside the
+touch. Their clock path differs from release 1.0's only in the trunk net
+``net5988``, which now also feeds four of the ECO's leaf buffers
+(Section 10). At SS ``u_output/out_done`` stays at -29.9 ps, 0.1 ps inside the
 limit.
 
 12 Open
 =======
 
-Release 1.1 is not signed off. The next ECO run must give the new ``clk``
-flops leaf nets bounded in span, and the port-register spread at FF must be
-traced to its cause before that run, from this run's database.
+Release 1.1 is not signed off. The next ECO run must feed the new leaf
+buffers without loading one release trunk net with four of them, and must
+bound each new leaf's span (Section 10). Run 27's numbers for ``net5988``
+were not kept, so why the same stitch passed both checks there is not
+known.
 ``runs/signoff.csv`` holds no row for ``pec_engine-dosemax``, because no
 run has yet passed everything else.
