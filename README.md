@@ -82,7 +82,9 @@ Release 1.1 is not signed off. What was measured (`runs/15_dosemax_eco.rst`):
 - Of the project's checks on run 28, bench faults, scan shift, four-state,
   views and the views check (+18.5 ps setup at SS, +23.9 ps hold at FF)
   passed. The port-register check failed at FF: 17 `u_output/dose_data`
-  flops arrive up to +30.5 ps after the mean (limit 30 ps). The rows
+  flops arrive up to +30.5 ps after the mean (limit 30 ps). Both misses
+  trace to one release trunk net, `net5988`, to which the stitch step
+  added four of the new leaf buffers (6 loads to 10). The rows
   `release_1_1_signoff` and `dosemax_port_arrival_ff` in `signoff/pending`
   hold the release open.
 
