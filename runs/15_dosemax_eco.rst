@@ -486,7 +486,10 @@ wire length                     397,536 um       437,190 um       436,380 um
 router markers                  0                1                0
 ==============================  ===============  ===============  ===============
 
-The worst hold at FF, +3.6 ps, is the release scan path from
+The worst hold of a ``cov_*`` or ``dose_ready`` input path in sign-off's FF
+timing is +11.8 ps (``cov_data[15]``, from the endpoint slacks that
+sign-off writes), above the repair's 9 ps margin, as in run 27. The worst
+hold at FF, +3.6 ps, is the release scan path from
 ``u_output/dose_data[1]`` to ``u_output/read_index[0]``, and no longer a
 path into the new flops. Sign-off's port skew of ``clk`` (30.5 ps at FF)
 is within its own limit of 44.4 ps, but not within the specification's 30 ps
