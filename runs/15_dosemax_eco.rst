@@ -396,7 +396,7 @@ SPEF still holds):
    [INFO RSZ-0032] Inserted 67 hold buffers.
    [INFO FLW-0982] repair after: setup worst 5.3 ps total 0.0 ps, hold worst 9.1 ps total 0.0 ps
 
-The first round is run 27's, marker for marker. In the second round the
+The first round's repair gave run 27's figures. In the second round the
 repair saw the new flops' wires: it found the scan enable nets over their
 slew limit and split them, and the hold repair needed 67 buffers in place of
 248, since the hold paths into the new flops now carried their wire delay.
