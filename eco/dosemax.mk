@@ -65,7 +65,7 @@ DOSEMAX_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*
 DOSEMAX_INPUTS   = $(DOSEMAX_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.odb $(FLOW_ECO)/6_final.odb $(FLOW_ECO)/6_final.spef \
                    $(FLOW_CONFIG) $(DOSEMAX_CONFIG) flow/set_rc.tcl flow/pec_engine_flow.sdc flow/eco_route.tcl \
                    constraints/pec_engine_func.sdc constraints/pec_engine_common.sdc \
-                   eco/dosemax/eco.sh eco/dosemax/transplant.py eco/dosemax/stitch.py eco/dosemax/legalize.tcl \
+                   eco/dosemax/eco.sh eco/dosemax/transplant.py eco/dosemax/stitch.py eco/dosemax/clock.py eco/dosemax/legalize.tcl \
                    eco/dosemax/records.tcl eco/dosemax/report_new.tcl eco/dosemax/fast_reference.tcl eco/dosemax/repair.tcl \
                    eco/dosemax/route_clean.tcl flow/extract_spef.tcl
 

@@ -24,8 +24,14 @@ export PEC_LEGAL_DB=$out/eco_placed.odb
 openroad -python -no_init -no_splash -exit eco/dosemax/transplant.py 2>&1 | tee "$logs/eco_1_transplant.log"
 openroad -python -no_init -no_splash -exit eco/dosemax/stitch.py 2>&1 | tee "$logs/eco_2_stitch.log"
 
-# Placement, the new paths and the picture before repair
-"$@" RUN_SCRIPT="$PWD/eco/dosemax/legalize.tcl" RUN_LOG_NAME_STEM=eco_3_legalize run
+# Placement, the clock tree of the new flops on their legal places, the new
+# paths and the picture before repair
+PEC_LEGAL_DB=$out/eco_placed_cells.odb \
+  "$@" RUN_SCRIPT="$PWD/eco/dosemax/legalize.tcl" RUN_LOG_NAME_STEM=eco_3_legalize run
+PEC_CLOCK_IN=$out/eco_placed_cells.odb PEC_CLOCK_OUT=$out/eco_clocked.odb \
+  openroad -python -no_init -no_splash -exit eco/dosemax/clock.py 2>&1 | tee "$logs/eco_3_clock.log"
+PEC_STITCH_DB=$out/eco_clocked.odb PEC_LEGAL_CLOCK_ONLY=1 \
+  "$@" RUN_SCRIPT="$PWD/eco/dosemax/legalize.tcl" RUN_LOG_NAME_STEM=eco_3_legalize_clock run
 PEC_DB=$PEC_LEGAL_DB PEC_REPORTS=$reports QT_QPA_PLATFORM=offscreen \
   "$@" RUN_SCRIPT="$PWD/eco/dosemax/report_new.tcl" RUN_LOG_NAME_STEM=eco_4_report_new run
 

@@ -12,6 +12,11 @@ set record [read_record $::env(PEC_TRANSPLANT_JSON)]
 set stitch [read_record $::env(PEC_STITCH_JSON)]
 set new_names [concat [dict get $record new_gates] [dict keys [dict get $record new_flops]] \
   [dict get $stitch clock_buffers]]
+# The second pass places the new clock buffers alone, with the new gates and
+# flops held where the first pass put them.
+if {[info exists ::env(PEC_LEGAL_CLOCK_ONLY)]} {
+  set new_names [dict get $stitch clock_buffers]
+}
 
 # The release's filler cells give way to the new cells and are placed again
 # once routing is done.

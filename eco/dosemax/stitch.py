@@ -99,53 +99,14 @@ for net in block.getNets():
 for domain in ("clk", "pclk"):
     info(1, f"{len(leaves[domain])} ungated leaf nets of {domain}")
 
-# The new clk flops lie far from the free leaves (124 um at the median on the
-# first trial), so they get leaf buffers of their own, a tree leaf's size and
-# fanout, each fed from the input net of the nearest ungated clk leaf buffer.
-# It then arrives with its sibling leaves, and no release leaf takes a new
-# sink, so the port registers keep their arrivals. The 32 pclk flops join the
-# nearest pclk leaves, at most eight a leaf: the pclk port registers lie
-# within 2 ps of their mean, far inside the 30 ps limit.
-LEAF_FANOUT = 20
-LEAF_BUFFER = "BUFx12f_ASAP7_75t_L"
-
-
-def groups(flops):
-    if len(flops) <= LEAF_FANOUT:
-        return [flops]
-    places = [centre(flop) for flop in flops]
-    spread_x = max(p[0] for p in places) - min(p[0] for p in places)
-    spread_y = max(p[1] for p in places) - min(p[1] for p in places)
-    axis = 0 if spread_x >= spread_y else 1
-    ordered = sorted(flops, key=lambda flop: (centre(flop)[axis], flop.getName()))
-    half = len(ordered) // 2
-    return groups(ordered[:half]) + groups(ordered[half:])
-
-
+# The new clk flops get a clock tree of their own, built once they have
+# legal places (clock.py). Here they join only the scan chains.
 clock_of = {}
-clock_buffers = []
 touched = set()
-clk_flops = [flop for flop, domain in new_flops.values() if domain == "clk"]
-parents = [(leaf[0], leaf[1]) for leaf in leaves["clk"]]
-for number, group in enumerate(groups(clk_flops) if clk_flops else []):
-    x = sum(centre(flop)[0] for flop in group) // len(group)
-    y = sum(centre(flop)[1] for flop in group) // len(group)
-    leaf, _ = min(parents, key=lambda item: (distance((x, y), item[1]), item[0].getName()))
-    source = driver_of(leaf).getInst().findITerm("A").getNet()
-    buffer = odb.dbInst_create(block, db.findMaster(LEAF_BUFFER), f"eco_dm_clkbuf_{number}")
-    net = odb.dbNet_create(block, f"eco_dm_clknet_{number}")
-    net.setSigType("CLOCK")
-    buffer.findITerm("A").connect(source)
-    touched.add(source.getName())
-    buffer.findITerm("Y").connect(net)
-    buffer.setLocation(x, y)
-    buffer.setPlacementStatus("PLACED")
-    for flop in group:
-        flop.findITerm("CLK").connect(net)
-        clock_of[flop.getName()] = net.getName()
-    clock_buffers.append(buffer.getName())
-info(2, f"{len(clk_flops)} new clk flops on {len(clock_buffers)} new leaf buffers")
 
+# The 32 pclk flops join the nearest pclk leaves, at most eight a leaf: the
+# pclk port registers lie within 2 ps of their mean, far inside the 30 ps
+# limit.
 added_sinks = collections.Counter()
 for name, (flop, domain) in new_flops.items():
     if domain != "pclk":
@@ -257,6 +218,6 @@ info(4, f"chains now {min(lengths)} to {max(lengths)} flops, new flops in chains
 
 odb.write_db(db, out_db_path)
 with open(stitch_path, "w") as handle:
-    json.dump({"clock_leaf": clock_of, "clock_buffers": clock_buffers, "chain": placed_in,
+    json.dump({"clock_leaf": clock_of, "clock_buffers": [], "chain": placed_in,
                "chain_lengths": lengths, "touched_nets": sorted(touched)}, handle, indent=1)
 info(5, f"written {out_db_path}")
