@@ -80,6 +80,24 @@ dosemax-eco: dosemax-synth final
 	  PEC_HOLD_MARGIN=9 \
 	  bash eco/dosemax/eco.sh $(DOSEMAX_ORFS)
 
+# A diagnostic of the placed ECO, before any routing: the clk arrivals on
+# placement parasitics, for the ECO and, as its reference, for release 1.0.
+.PHONY: dosemax-clock-screen
+
+dosemax-clock-screen:
+	@mkdir -p build/clock_screen_dosemax
+	@for corner in ss tt ff; do \
+	  env PEC_DB=$(abspath $(DOSEMAX_RESULTS)/eco_placed.odb) PEC_CORNER=$$corner \
+	    $(DOSEMAX_ORFS) RUN_SCRIPT=$(abspath eco/dosemax/clock_screen.tcl) \
+	    RUN_LOG_NAME_STEM=eco_clock_screen_$$corner run > build/clock_screen_dosemax/eco_$$corner.log 2>&1 & \
+	  env PEC_DB=$(abspath $(FLOW_ECO)/6_final.odb) PEC_CORNER=$$corner \
+	    $(DOSEMAX_ORFS) RUN_SCRIPT=$(abspath eco/dosemax/clock_screen.tcl) \
+	    RUN_LOG_NAME_STEM=release_clock_screen_$$corner run > build/clock_screen_dosemax/release_$$corner.log 2>&1 & \
+	done; wait
+	@for log in build/clock_screen_dosemax/release_*.log build/clock_screen_dosemax/eco_*.log; do \
+	  echo "== $$log"; grep '^SCREEN' $$log || { echo "dosemax-clock-screen: no SCREEN line in $$log" >&2; exit 1; }; \
+	done
+
 # ==============================================================================
 # Final database, GDS and pictures
 # ==============================================================================
