@@ -267,3 +267,12 @@ sound. Its findings are listed in the following table.
 |    |                | check of the record held  |          | record covers all 21    |                       |
 |    |                | 5 bits.                   |          | bits.                   |                       |
 +----+----------------+---------------------------+----------+-------------------------+-----------------------+
+
+The fix of E1 as first built fed each new leaf buffer from the input net of
+the nearest release leaf buffer. ECO run 28 showed what that leaves open:
+four new leaf buffers shared the trunk net ``net5988``, which slowed the
+release leaves of the ``u_output/dose_data`` port registers to +30.5 ps of
+the mean at FF, and one new leaf spread 18 flops over 40 um (73 ps of
+clock-pin slew at TT). From run 29 the new flops have a tree of their own,
+cut on their legal places, which takes one pin on one release net
+(specification, Section 11.5, step 3). The covering checks are the same.

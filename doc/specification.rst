@@ -1005,13 +1005,18 @@ status sender as an ordinary ``clk`` path with a whole cycle. New flops are
 SDFH scan flops stitched into the middle of the nearest chain of their
 clock, never at a chain end, with every chain kept at 400 flops or fewer.
 
-Each new flop is clocked from the nearest existing leaf net of the ungated
-clock tree of its clock, at most eight new flops a leaf. A ``clk`` leaf that
-clocks a port register is never used, because the release's port registers
-are within 26 ps of the mean arrival at SS and a few new clock pins on their
-leaf would take the rest of the 30 ps. The ``pclk`` port registers are within
-2 ps of their mean, so the ``pclk`` leaves are all used. The port-register
-arrivals are checked again at SS, TT and FF on the ECO's database.
+No release leaf net takes a new ``clk`` flop, and at most one release clock
+net takes a new pin: a few new clock pins on a leaf of the port registers,
+which are within 26 ps of the mean arrival at SS in release 1.0, would take
+the rest of the 30 ps. The new ``clk`` flops have a tree of their own
+(Section 11.5, step 3) whose root hangs on ``clknet_2_0_0_clk_regs``. An
+earlier form fed each new leaf buffer from the input net of the nearest
+release leaf buffer; in ECO run 28 four of them shared one trunk net, which
+put 17 ``u_output/dose_data`` port registers at up to +30.5 ps of the mean
+at FF. The ``pclk`` port registers are within 2 ps of their mean, so the
+new ``pclk`` flops join the nearest ``pclk`` leaves, at most eight a leaf.
+The port-register arrivals are checked again at SS, TT and FF on the ECO's
+database.
 
 11.5 Patch size and ECO
 -----------------------
@@ -1045,13 +1050,21 @@ in a session of its own (``make dosemax-eco``):
    then proved equal by SAT. Registers that are new or whose function
    changed take their whole cone from the patched netlist into the release
    database, and the old cone's gates that then drive nothing are removed.
-2. The new ``clk`` flops get leaf buffers of their own, the new ``pclk``
-   flops join the nearest ``pclk`` leaves, and every new flop is stitched
-   into the middle of its nearest chain (Section 11.4).
+2. The new ``pclk`` flops join the nearest ``pclk`` leaves, and every new
+   flop is stitched into the middle of its nearest chain (Section 11.4).
 3. Only the new cells are legalized, with every release cell locked and a
    blockage over the SRAM band, so that they go into the rows below the
-   SRAMs and not into the channels between the banks. The worst new paths
-   and a picture of the new cells are written before any repair.
+   SRAMs and not into the channels between the banks. The new ``clk`` flops
+   then get a clock tree of their own, cut on their legal places: leaves of
+   at most 18 flops within 20 um (BUFx12f), branches of at most eight
+   leaves (BUFx16f) and one root (BUFx24), which takes the only new pin on
+   a release clock net, ``clknet_2_0_0_clk_regs``. That net has one load
+   and ends beside the new cells' west end, and three buffer stages from
+   it bring the new flops near the mean register arrival. A second pass
+   legalizes the new buffers alone. The worst new paths and a picture of
+   the new cells are written before any repair, and
+   ``make dosemax-clock-screen`` estimates the port registers' arrivals on
+   placement parasitics against release 1.0's.
 4. Slew, setup and hold are repaired with 9 ps of hold margin and the clk
    inputs also counted from sign-off's fast-corner reference register, the
    changed nets are routed, and the same repair runs again on the extraction
