@@ -335,18 +335,16 @@ Register map                DOSEMAX at 0x18, read-only, the largest dose of the 
 ID                          0x5045_4302 (version 2), against 0x5045_4301 in release 1.0
 Software                    read TILES, then DOSEMAX, and TILES again where a tile may end
                             between the reads (interface specification, Section 7)
-Timing and physical views   to come from the ECO's final database, written by
+Timing and physical views   from the ECO's final database (run 29), written by
                             ``make dosemax-views`` into ``build/views_dosemax``
 ==========================  ==============================================================
 
-Release 1.1 is not signed off (``runs/15_dosemax_eco.rst``). Views written
-from ECO run 28's database by ``make dosemax-views`` passed the views check,
-eight copies at a top with +18.5 ps of setup at SS and +23.9 ps of hold at
-FF at the worst port, but that database failed sign-off on the slew at four
-clock pins of new flops, and the port registers of ``clk`` spread to
-+30.5 ps at FF, so its views are not handed off. Release 1.0's views of
-Section 2 remain the only hand-off views, and they describe a block without
-DOSEMAX. The clock arrivals of the 1.1 views move by a few picoseconds (clk
-mean at SS 386.0 ps in run 28's views, 380.1 ps in release 1.0's), so the
-integrator must take them from ``pec_engine_clocks.csv`` of the signed-off
-run.
+Release 1.1 is signed off on ECO run 29 (``runs/15_dosemax_eco.rst``,
+Sections 15 and 16). The views that ``make dosemax-views`` wrote from run
+29's database passed the views check: eight copies at a top, with +20.75 ps
+of setup at SS and +24.23 ps of hold at FF at the worst top path. These are
+the hand-off views of release 1.1; they are rebuilt from the checkout by
+``make signoff-dosemax`` and are not committed. The clock arrivals of the 1.1
+views differ from release 1.0's by a few picoseconds, so the integrator takes
+them from the ``pec_engine_clocks.csv`` written with them. Release 1.0's views
+of Section 2 describe the block without DOSEMAX.

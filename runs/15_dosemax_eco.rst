@@ -1,9 +1,9 @@
 .. =============================================================================
-.. 15_dosemax_eco.rst : the DOSEMAX ECO of release 1.1, runs 23 to 28
+.. 15_dosemax_eco.rst : the DOSEMAX ECO of release 1.1, runs 23 to 29
 .. =============================================================================
 
 ============================================
-Release 1.1, the DOSEMAX ECO (Runs 23 to 28)
+Release 1.1, the DOSEMAX ECO (Runs 23 to 29)
 ============================================
 
 1 Release 1.0 Rebuilt
@@ -551,8 +551,8 @@ touch. Their clock path differs from release 1.0's only in the trunk net
 (Section 10). At SS ``u_output/out_done`` stays at -29.9 ps, 0.1 ps inside the
 limit.
 
-12 Open
-=======
+12 Open after Run 28
+====================
 
 Release 1.1 is not signed off. The next ECO run must feed the new leaf
 buffers without loading one release trunk net with four of them, and must
@@ -561,3 +561,193 @@ were not kept, so why the same stitch passed both checks there is not
 known.
 ``runs/signoff.csv`` holds no row for ``pec_engine-dosemax``, because no
 run has yet passed everything else.
+
+13 Run 28's Clock Arrivals Traced
+=================================
+
+Before run 29, STA sessions read release 1.0's and run 28's final
+databases with their SPEF at SS and FF, and took every ``clk`` register's
+arrival as ``make dosemax-port-arrival`` does (one-off scripts, not kept in
+the project). The mean arrival moved from 388.7 to 394.6 ps at SS and from
+235.3 to 239.1 ps at FF. The clock path of ``u_output/out_done``, the
+earliest port register at SS, is release 1.0's to within 0.2 ps (through
+``clkbuf_3_7_0_clk_regs`` and ``clkbuf_leaf_46_clk_regs``), so its move
+from -23.7 to -29.9 ps is the mean's alone. The mean's move at SS came
+from three parts:
+
+==========================================  =========  =================
+Part                                        Registers  Share of the mean
+==========================================  =========  =================
+new flops (mean arrival 415.1 ps)           278        +0.7 ps
+release subtrees given new leaf buffers     309        +0.2 ps
+registers under the clock gates             8,610      +5.0 ps
+==========================================  =========  =================
+
+The registers under the clock gates arrive 3 to 6 ps later at SS, and up to
+16 ps for some of ``u_term``. Their tree nets keep release 1.0's loads and
+wire length, but the ECO's extraction gives them more capacitance:
+``clknet_2_3_0_term_clk`` 8.35 fF for 6.03, ``clknet_0_term_clk`` 8.89 fF
+for 7.20, ``delaynet_12_clk`` 0.48 fF for 0.25. These trunks pass the rows
+below the SRAMs, where the new cells and their wires now lie, so the added
+capacitance is taken to be coupling to the new wires; it was not traced
+net by net. It is not the stitch step's doing, and run 29 does not change
+it.
+
+At FF the ``u_output/dose_data`` registers arrive 9.3 ps later than in
+release 1.0, all of it on ``net5988`` and its six release leaves
+(Section 10); the mean moved by 3.8 ps, so they stand 5.5 ps further out.
+
+14 Run 29: the New Flops' Own Clock Tree
+========================================
+
+The stitch step no longer clocks the new ``clk`` flops. ``clock.py`` runs
+between two legalization passes: on the legal places of the first pass it
+cuts the flops into leaves of at most 18 within 20 um (a set too large is
+halved at its median, a set too wide is cut at its largest gap), puts the
+leaves in x order on branches of at most eight, and hangs one root buffer
+on ``clknet_2_0_0_clk_regs``, beside that net's one load
+``clksplit_106037``. The second pass legalizes the 22 new buffers alone.
+In release 1.0 the tap's end is reached at 280 ps at SS, so the new flops
+arrive near the mean after three buffer stages, and its subtree's port
+registers lie from -28.1 to +19.4 ps of the mean at SS and FF on the screen below, away
+from the late limit that a slower tap could reach.
+
+``make dosemax-clock-screen`` (new, a diagnostic that judges nothing)
+estimates every net's parasitics from placement and prints the port
+registers' arrivals against the mean for the placed ECO and for release
+1.0's final database. On run 29's placed database:
+
+======  ==================  ==================  ==================  ==========
+Corner  Release 1.0         Run 28 placed       Run 29 placed       New flops
+======  ==================  ==================  ==================  ==========
+SS      -29.5 to +18.9 ps   -29.9 to +21.2 ps   -29.1 to +22.9 ps   -23.7 to
+                                                                    -13.9 ps
+TT      -19.3 to +22.6 ps                       -19.2 to +22.6 ps   -10.7 to
+                                                                    -0.5 ps
+FF      -13.6 to +29.4 ps   -14.2 to +31.6 ps   -13.8 to +29.2 ps   -3.2 to
+                                                                    +7.2 ps
+======  ==================  ==================  ==================  ==========
+
+The run 28 column is the same screen on run 28's placed database, read
+before run 29 with the earlier form of the script. The screen's slew is
+60.3 ps at TT at worst, on the input of ``eco_dm_clkbranch_2``, which is not
+a register's clock pin; the flops' clock pins are below it. The leaves hold
+1 to 18 flops; two hold one flop each, the outliers at x = 59 and 196 um.
+
+Run 29 is ``make signoff-dosemax FLOW_THREADS=8`` in the checkout of run
+28, updated to commit 6b53825. It is not a clean checkout: every release 1.0
+stage and the patched synthesis were kept by their input digests from run
+28's build, which was made from an empty build folder (Section 9), and the
+ECO stage ran again because its scripts changed. The clock step wrote:
+
+::
+
+   [INFO ECO-0001] clock: 278 new clk flops on 18 leaf buffers, 3 branch buffers and one root buffer on clknet_2_0_0_clk_regs
+
+Before any repair, the worst new paths (``eco_new_paths.rpt``) hold by
++29.5 ps at SS (``u_dose_max/s2_max[21]``), where run 28's were at
+-18.2 ps, and set up by +267.2 ps; the new cells lie in the rows below the
+SRAMs as in run 28.
+
+The first round's repair then read (``eco_5_2_repair.log``):
+
+::
+
+   [INFO FLW-0987] fast reference: worst hold from the clk inputs 3.4 ps
+   [INFO FLW-0982] repair before: setup worst 19.8 ps total 0.0 ps, hold worst -78.2 ps total -900.1 ps
+   [INFO RSZ-0032] Inserted 94 hold buffers.
+   [INFO FLW-0982] repair after: setup worst 18.4 ps total 0.0 ps, hold worst 7.5 ps total 0.0 ps
+
+The first route ended with 0 markers after 91 minutes. In the second round
+the repair inserted 15 buffers in 8 nets for slew and 66 hold buffers, and
+its route stopped on ``DRT-1231`` (no access point for the SI pin of
+``u_term/dose_hold[0][105]``), so ``eco.sh`` routed every net again, as it
+is written to do; that route ended with 0 markers, and the marker step found
+none. The ECO's GDS was written before 13:28, when the sign-off script
+started, 3 h 53 min after the run began at 09:35.
+
+15 Sign-off of Run 29
+=====================
+
+When the GDS was written, ``make signoff-dosemax`` was stopped at the start
+of ``scripts/signoff_dosemax.sh`` and the checkout updated to commit
+a54eca9, which changes only documents and ``make dosemax-clock-screen``.
+``make -o dosemax-final dosemax-frozen`` found the frozen table out of date
+(the new tree's 22 buffers in place of run 28's 16 leaf buffers; the moved
+release cells are the same four), the table was written afresh, and
+``RECORD=1 JOBS=8 bash scripts/signoff_dosemax.sh`` ran:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 166 s
+   PASS  clocks       16 of 16 items passed, 293 s
+   PASS  electrical   13 of 13 items passed, 125 s
+   PASS  routing      6 of 6 items passed, 523 s
+   PASS  faults       3 of 3 items passed, 97 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pec_engine-dosemax: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+``lock`` is not applicable in a checkout outside the project's folder, and
+``record`` is not judged in a run with ``--record``; its
+``runs/signoff.csv`` is committed. The figures by corner (functional mode):
+
+==============================  ===============  ===============
+Figure                          Release 1.0      Run 29
+==============================  ===============  ===============
+Setup slack SS / TT / FF        +8.3 ps / n/a    +7.7 / +104.9 /
+                                                 +142.3 ps
+Hold slack SS / TT / FF         +4.1 ps at FF    +11.6 / +10.6 /
+                                                 +7.2 ps
+Port skew of clk (sign-off)                      29.2 ps
+Clock-pin slew at TT (limit 60)                  49.3 ps
+Power                                            71.17 mW
+IR drop                                          1.705 %
+Cell area                       9,967 um2        10,295 um2
+Cells added / removed /                          2,489 / 55 / 11 / 4
+resized / moved
+Nets rerouted                                    32,771
+==============================  ===============  ===============
+
+The release 1.0 column gives only the figures that this record has for it
+(flow run 22); the others are in ``runs/signoff.csv`` under ``pec_engine``.
+``cells_added`` is 2,489 against the goal of twice the patch's estimate.
+The nets rerouted include every net of the second round's full route.
+
+16 Project Checks of Run 29
+===========================
+
+==============================  ======  ==========================================
+Check                           Result  Figures
+==============================  ======  ==========================================
+``make dosemax-bench-faults``   PASS
+``make dosemax-scan-shift``     PASS    32 chains
+``make dosemax-four-state``     PASS
+``make dosemax-port-arrival``   PASS    clk at SS -28.2 to +29.2 ps of the mean,
+                                        at TT -17.2 to +26.6 ps, at FF -11.6 to
+                                        +27.4 ps (limit 30 ps)
+``make dosemax-views``          PASS
+``make dosemax-views-check``    PASS    eight copies at a top: setup +20.75 ps
+                                        at SS, hold +24.23 ps at FF
+views check, two bad inputs     PASS    each failed as it must
+==============================  ======  ==========================================
+
+The script ended ``11 passed, 0 failed``. The port registers are inside
+the limit with little room: ``u_output/out_done`` at -28.2 ps at SS and
+``u_apb_regs/status_data[0]`` at +29.2 ps at SS. The mean's move at SS from
+the coupling on the gated trunks (Section 13) is still there.
+
+17 Open
+=======
+
+- Run 29 did not start from a clean checkout: release 1.0 and the patched
+  synthesis came from run 28's build folder, kept by their input digests.
+  Run 28 showed release 1.0 rebuilding with the SHA-256 of flow run 22 from
+  an empty folder, and run 29's ``release-databases`` step checked the same
+  digests. A run of ``make signoff-dosemax`` from a clean checkout at the
+  landed commit has not been made.
+- The port registers of ``clk`` have 0.8 ps of room at SS (+29.2 ps), and
+  the coupling of the new wires to the gated clock trunks (Section 13) was
+  not reduced.
+- The second round's route needed a full route of every net (DRT-1231);
+  the cause of the missing access point was not traced.

@@ -52,6 +52,7 @@ Run  Stage               Setup WNS   Setup TNS     Hold WNS    Overflow      DRC
 26   DOSEMAX ECO, route  +20.3 ps    0             +7.8 ps     n/a           stopped     n/a         Release 1.1, the DOSEMAX ECO
 27   DOSEMAX ECO, final  +7.2 ps     0             +0.003 ps   n/a           1           10,307 um2  Release 1.1, the DOSEMAX ECO
 28   DOSEMAX ECO, final  +10.3 ps    0             +3.6 ps     n/a           0           10,296 um2  Release 1.1, the DOSEMAX ECO
+29   DOSEMAX ECO, final  +7.7 ps     0             +7.2 ps     n/a           0           10,295 um2  Release 1.1, the DOSEMAX ECO
 ===  ==================  ==========  ============  ==========  ============  ==========  ==========  ==========================================
 
 [1] The floorplan's repair with wire-load estimates found no setup
@@ -129,3 +130,9 @@ Command                     Time      Does
 
 The times are those of flow run 22, where it ran the command, and from a
 clean checkout ``make signoff`` took 109 minutes.
+
+Run 29 is ``make signoff-dosemax FLOW_THREADS=8`` on run 28's build of
+release 1.0 (kept by input digests, not a clean checkout), with the ECO of
+commit 6b53825: the new flops' own clock tree. Its sign-off gave SIGNOFF PASS
+with 29 checks, and the project's checks passed 11 of 11; release 1.1 is
+signed off on it.

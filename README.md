@@ -12,7 +12,7 @@ SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks, for
 
 ![Routed layout](runs/route_layout.png)
 
-Release 1.0 is signed off; release 1.1 is not yet (section Release 1.1).
+Release 1.0 and release 1.1 are signed off (section Release 1.1).
 One `make signoff` in a clean checkout of commit
 7cbf8eb (flow run 22, `runs/14_release.rst`) built it to GDS, ran
 `signoff run signoff/pec_engine.toml` in both modes and at all three corners,
@@ -57,36 +57,32 @@ two rounds and writes the GDS; `make signoff-dosemax` then runs
 the ECO database (`scripts/signoff_dosemax.sh`). The plan is in the
 specification, Section 11, and its review in the design review, Section 4.
 
-Release 1.1 is not signed off. What was measured (`runs/15_dosemax_eco.rst`):
+Release 1.1 is signed off on ECO run 29: `signoff run
+signoff/pec_engine_dosemax.toml` gave SIGNOFF PASS with 29 checks, and the
+project's checks on the ECO database passed 11 of 11
+(`runs/15_dosemax_eco.rst`, Sections 14 to 17). What was measured:
 
-- Release 1.0 rebuilt from a clean checkout (flow run 23) with the same
-  SHA-256 for all seven databases as flow run 22.
+- Release 1.0 rebuilt from a clean checkout (flow runs 23 and 28) with the
+  same SHA-256 for all seven databases as flow run 22.
 - The patch adds 1,580 synthesized cells, 310 of them flops. The ECO
   replaces the cones of 17 registers (`apb_prdata[15:0]`, `apb_pslverr`),
   adds 310 flops, removes 55 dead gates, and proved 669 restructured cones
   equal by SAT.
-- ECO run 27 reached GDS and failed sign-off on scan enable slew of the new
-  flops, on one router marker and on `record`. The transplant now makes the
-  module instance `u_dose_max`, without which the repairs' SPEF reading
-  dropped the new nets, and a last routing step reroutes each net that a
-  marker of the router names.
-- ECO run 28 (`make signoff-dosemax FLOW_THREADS=8` from a clean checkout
-  of commit 05945aa, release 1.0 included, 5 h 17 min to the ECO's GDS)
-  ran both fixes. Its sign-off gave SIGNOFF FAIL with 27 checks passed,
-  electrical, routing (0 markers), frozen (55 removed, 4 moved), timing
-  at every corner (setup +10.3 ps at SS, hold +3.6 ps at FF), equivalence,
-  LVS, DRC, power (71.15 mW) and IR drop (1.71%) among them. It failed on
-  `clocks`, with 4 clock pins of new flops at 73.1 ps of slew at TT (limit
-  60 ps) on one of the ECO's leaf nets, and on `faults`, whose
-  port-register fault needs `make dosemax-port-arrival` to pass.
-- Of the project's checks on run 28, bench faults, scan shift, four-state,
-  views and the views check (+18.5 ps setup at SS, +23.9 ps hold at FF)
-  passed. The port-register check failed at FF: 17 `u_output/dose_data`
-  flops arrive up to +30.5 ps after the mean (limit 30 ps). Both misses
-  trace to one release trunk net, `net5988`, to which the stitch step
-  added four of the new leaf buffers (6 loads to 10). The rows
-  `release_1_1_signoff` and `dosemax_port_arrival_ff` in `signoff/pending`
-  hold the release open.
+- Runs 27 and 28 failed sign-off (scan enable slew, a router marker, then
+  clock-pin slew and the port registers at FF), both traced to how the new
+  flops were clocked. From run 29 the new `clk` flops have a clock tree of
+  their own, cut after legalization, with one pin on one release net.
+- Run 29 (`make signoff-dosemax FLOW_THREADS=8` on run 28's release 1.0
+  build, ECO of commit 6b53825): setup +7.7 ps at SS, hold +7.2 ps at FF,
+  clock-pin slew 49.3 ps at TT, power 71.17 mW, IR drop 1.705%, cell area
+  10,295 um2; 2,489 cells added, 55 removed, 11 resized, 4 release cells
+  moved; port registers of `clk` from -28.2 to +29.2 ps of the mean at SS
+  and up to +27.4 ps at FF (limit 30 ps).
+- Open: run 29 did not start from a clean checkout (release 1.0 came from
+  run 28's build, checked by its SHA-256); the port registers have 0.8 ps of
+  room at SS; the second route needed a full reroute (DRT-1231). The hand-off
+  views of 1.1 come from `make dosemax-views` (integration notes,
+  Section 12).
 
 ## Targets
 
