@@ -335,13 +335,13 @@ Register map                DOSEMAX at 0x18, read-only, the largest dose of the 
 ID                          0x5045_4302 (version 2), against 0x5045_4301 in release 1.0
 Software                    read TILES, then DOSEMAX, and TILES again where a tile may end
                             between the reads (interface specification, Section 7)
-Timing and physical views   from the ECO's final database (run 29), written by
+Timing and physical views   from the ECO's final database (runs 29 and 30), written by
                             ``make dosemax-views`` into ``build/views_dosemax``
 ==========================  ==============================================================
 
-Release 1.1 is signed off on ECO run 29 (``runs/15_dosemax_eco.rst``,
-Sections 15 and 16). The views that ``make dosemax-views`` wrote from run
-29's database passed the views check: eight copies at a top, with +20.75 ps
+Release 1.1 is signed off on run 30 from a clean checkout, whose ECO
+database has the SHA-256 of run 29's (``runs/15_dosemax_eco.rst``, Sections
+15 to 17). The views that ``make dosemax-views`` wrote from that database passed the views check: eight copies at a top, with +20.75 ps
 of setup at SS and +24.23 ps of hold at FF at the worst top path. These are
 the hand-off views of release 1.1; they are rebuilt from the checkout by
 ``make signoff-dosemax`` and are not committed. The clock arrivals of the 1.1

@@ -1,9 +1,9 @@
 .. =============================================================================
-.. 15_dosemax_eco.rst : the DOSEMAX ECO of release 1.1, runs 23 to 29
+.. 15_dosemax_eco.rst : the DOSEMAX ECO of release 1.1, runs 23 to 30
 .. =============================================================================
 
 ============================================
-Release 1.1, the DOSEMAX ECO (Runs 23 to 29)
+Release 1.1, the DOSEMAX ECO (Runs 23 to 30)
 ============================================
 
 1 Release 1.0 Rebuilt
@@ -700,7 +700,7 @@ Setup slack SS / TT / FF        +8.3 ps / n/a    +7.7 / +104.9 /
 Hold slack SS / TT / FF         +4.1 ps at FF    +11.6 / +10.6 /
                                                  +7.2 ps
 Port skew of clk (sign-off)                      29.2 ps
-Clock-pin slew at TT (limit 60)                  49.3 ps
+Clock-pin slew, TT (limit 60)                    49.3 ps
 Power                                            71.17 mW
 IR drop                                          1.705 %
 Cell area                       9,967 um2        10,295 um2
@@ -737,17 +737,145 @@ the limit with little room: ``u_output/out_done`` at -28.2 ps at SS and
 ``u_apb_regs/status_data[0]`` at +29.2 ps at SS. The mean's move at SS from
 the coupling on the gated trunks (Section 13) is still there.
 
-17 Open
+17 Run 30: Both Releases from a Clean Checkout
+==============================================
+
+Run 30 is ``make signoff-dosemax FLOW_THREADS=8`` in a fresh clone of commit
+905676b with an empty build folder, started at 15:08. The one command built
+release 1.0, ran the ECO and then ``scripts/signoff_dosemax.sh``, without
+``RECORD``, so that sign-off's ``record`` check compared the figures with the
+committed ``runs/signoff.csv`` (run 29's).
+
+Release 1.0 was written at 16:46, 98 minutes after the start, with the
+patched synthesis beside it. Its seven databases have the SHA-256 of flow
+run 22 (``release-databases`` step). The patched netlist equals run 29's
+apart from the checkout's path in Yosys's source attributes. Every ECO
+database that run 29 left in its build folder has the same SHA-256 in run
+30:
+
+==================================  ==========================================
+Database                            SHA-256 (first 12 digits), runs 29 and 30
+==================================  ==========================================
+``eco_transplant.odb``              1bc30d4b8ce9
+``eco_stitched.odb``                835bfade64ef
+``eco_placed_cells.odb``            3f4e06c5b256
+``eco_clocked.odb``                 f33dbbd69b1a
+``eco_placed.odb``                  0b155a56e475
+``eco_routed_first.odb``            80f2a8cd51b3
+``eco_repaired.odb``, second round  348fd94b6a0d
+``5_route.odb``, ``6_final.odb``    7668a7cdc022
+``6_final.v``                       055f6089a21b
+``6_final.def``                     3b15629fa666
+==================================  ==========================================
+
+``eco_routed_first.spef`` and ``6_final.spef`` differ only in their
+``*DATE`` lines, and ``6_final.gds`` only in the dates of its library and
+structure headers: a script (not part of the project) that reads both GDS
+files record by record found the same 10,622,053 records, equal apart from
+those dates. The ECO is therefore repeatable with the thread count pinned:
+run 30's second round stopped on the same pin without access point (Section
+18) at 18:55, 27 minutes into the route, and routed every net again, and the
+GDS was written at 20:49, 5 h 41 min after the start.
+
+The sign-off script started at about 20:50 and ended at 21:08, 6 h 0 min
+after the start. ``scripts/signoff_dosemax.sh`` gave (the tool's lines in the order
+they ended, shortened):
+
+::
+
+   PASS  release-databases
+   PASS  frozen-table
+   PASS  frozen       7 of 7 items passed, 238 s
+   PASS  slack        36 of 36 items passed, 186 s
+   PASS  clocks       16 of 16 items passed, 413 s
+   PASS  drc          3 of 3 items passed, 963 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 113 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pec_engine-dosemax: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   figures: bench_tile_cycles=1895 ... cell_area_um2=10295 ... power_mw=71.167 period_ns=0.88888 setup_slack_ns=0.007665 hold_slack_ns=0.007202 ...
+   11 passed, 0 failed
+
+Against run 29, ``record`` was judged: the 16 figures equal those of
+``runs/signoff.csv`` (run 29's). ``lock`` is not applicable in a checkout
+outside the project's folder. The project's checks passed 11 of 11 with
+run 29's figures: port registers of ``clk`` at SS from -28.2 to +29.2 ps of
+the mean, at TT -17.2 to +26.6 ps, at FF -11.6 to +27.4 ps; views check
+setup +20.75 ps at SS and hold +24.23 ps at FF; both bad views failed as
+they must. Sections 15 and 16 give the figures by corner, which are the same
+for run 30. The coverage inputs hold by +9.8 ps at FF (Section 19).
+
+18 The Pin Without Access Point in the Second Route
+===================================================
+
+Runs 29 and 30 stopped in the second route on the same pin, from the same
+database. Run 29's second route (``eco_7_3_route.log``) started at 11:19 from
+``eco_repaired.odb`` and stopped at 11:48 in the router's 2nd optimization
+iteration, at 90% of its passes with 1,655 markers, on::
+
+   [ERROR DRT-1231] Pin u_term/dose_hold\[0\]\[105\]$_DFFE_PP_/SI does not have access point
+
+A script read ``eco_routed_first.odb`` (after the first route),
+``eco_repaired.odb`` (the second round's input) and release 1.0's
+``6_final.odb`` with OpenROAD's Python interface (the script is not part of
+the project):
+
+- In all three, the flop ``u_term/dose_hold[0][105]`` (SDFHx1, orientation MX) stands at
+  the same place, (192.078, 74.790) um, and its ``SI`` net ``u_term/_00204_``
+  (driver ``u_term/dose_hold[0][97]``, loads the flop's ``SI`` and two
+  AOI21x1) is a release net with its wires in place. Neither repair round
+  changed the net or the flop, so the router did not start from it.
+- In both ECO databases, its left neighbour ``u_output/eco_dm_3719``
+  (NAND2x1) is a new cell of the patch that abuts the flop's left edge, and
+  twelve more of the patch's cells lie within 0.4 um of the flop in its row
+  and the rows above and below. They were placed before the first route,
+  which ended with 0 markers with the same neighbours.
+
+The router therefore took the untouched net up in its search and repair
+around the second round's markers and then found no access point for the
+pin in the changed neighbourhood. How the router builds access points was
+not read in its source. ``flow/eco_route.tcl``, which the ECO shares with
+the release flow, answers a DRT-1231 with a route of every net, since on
+flow run 17's database the router stopped a second time on a new pin after
+the first pin's nets were cleared. In run 29 that route took 94 minutes,
+against 29 minutes to the stop. Taking off only the named net's wires and
+routing again was not tried on this database.
+
+19 Hold of the Coverage Inputs at FF
+====================================
+
+The release review found the coverage inputs at +4.1 ps of hold at FF in
+release 1.0's sign-off, under the 9 ps margin that the release's ECO stage
+aims at. The ECO's repair reads the ``clk`` inputs against sign-off's fast
+reference (``eco/dosemax/fast_reference.tcl``). The sign-off timing of runs
+29 and 30
+(``timing/func/FF/sta.tsv`` of ``signoff run
+signoff/pec_engine_dosemax.toml``) gives for the 66 endpoints that start at
+``cov_valid``, ``cov_last`` and ``cov_data[*]``:
+
+==========  ===========================================  ==========
+Corner      Worst endpoint                               Hold slack
+==========  ===========================================  ==========
+SS          ``u_ingest/port_valid`` from ``cov_valid``   +25.6 ps
+TT          ``u_ingest/port_valid`` from ``cov_valid``   +21.4 ps
+FF          ``u_ingest/port_data[56]`` from              +9.8 ps
+            ``cov_data[56]``
+==========  ===========================================  ==========
+
+The shift mode gives the same figures. At FF the next worst are
+``cov_data[15]`` (+11.1 ps) and ``cov_data[63]`` (+11.6 ps), so every
+coverage input holds by the 9 ps margin. The other ``clk`` input,
+``dose_ready``, holds by +42.3 ps at FF.
+
+20 Open
 =======
 
-- Run 29 did not start from a clean checkout: release 1.0 and the patched
-  synthesis came from run 28's build folder, kept by their input digests.
-  Run 28 showed release 1.0 rebuilding with the SHA-256 of flow run 22 from
-  an empty folder, and run 29's ``release-databases`` step checked the same
-  digests. A run of ``make signoff-dosemax`` from a clean checkout at the
-  landed commit has not been made.
-- The port registers of ``clk`` have 0.8 ps of room at SS (+29.2 ps), and
-  the coupling of the new wires to the gated clock trunks (Section 13) was
-  not reduced.
-- The second round's route needed a full route of every net (DRT-1231);
-  the cause of the missing access point was not traced.
+- The port registers of ``clk`` have 0.8 ps of room at SS (+29.2 ps of the
+  mean, ``u_apb_regs/status_data[0]``), and the coupling of the new wires to
+  the gated clock trunks (Section 13) was not reduced.
+- The second round's route stops on a pin without access point (Section 18)
+  and then routes every net, 94 minutes in runs 29 and 30. Taking off only
+  the named net's wires was not tried; ``flow/eco_route.tcl`` stays as
+  released, so such a change would go into the ECO's own scripts.
+- Release 1.0 keeps its coverage-input hold of +4.1 ps at FF; release 1.1
+  has +9.8 ps (Section 19).

@@ -53,6 +53,7 @@ Run  Stage               Setup WNS   Setup TNS     Hold WNS    Overflow      DRC
 27   DOSEMAX ECO, final  +7.2 ps     0             +0.003 ps   n/a           1           10,307 um2  Release 1.1, the DOSEMAX ECO
 28   DOSEMAX ECO, final  +10.3 ps    0             +3.6 ps     n/a           0           10,296 um2  Release 1.1, the DOSEMAX ECO
 29   DOSEMAX ECO, final  +7.7 ps     0             +7.2 ps     n/a           0           10,295 um2  Release 1.1, the DOSEMAX ECO
+30   DOSEMAX ECO, clean  +7.7 ps     0             +7.2 ps     n/a           0           10,295 um2  Release 1.1, the DOSEMAX ECO
 ===  ==================  ==========  ============  ==========  ============  ==========  ==========  ==========================================
 
 [1] The floorplan's repair with wire-load estimates found no setup
@@ -134,5 +135,11 @@ clean checkout ``make signoff`` took 109 minutes.
 Run 29 is ``make signoff-dosemax FLOW_THREADS=8`` on run 28's build of
 release 1.0 (kept by input digests, not a clean checkout), with the ECO of
 commit 6b53825: the new flops' own clock tree. Its sign-off gave SIGNOFF PASS
-with 29 checks, and the project's checks passed 11 of 11; release 1.1 is
-signed off on it.
+with 29 checks, and the project's checks passed 11 of 11.
+
+Run 30 is ``make signoff-dosemax FLOW_THREADS=8`` in a clean checkout of
+commit 905676b with an empty build folder: release 1.0 in 98 minutes with
+the SHA-256 of flow run 22, then the same ECO, whose databases have the
+SHA-256 of run 29's, and its sign-off, SIGNOFF PASS with 30 checks and the
+project's checks 11 of 11, in 6 h 0 min in all. Release 1.1 is signed off on
+it.

@@ -57,13 +57,15 @@ two rounds and writes the GDS; `make signoff-dosemax` then runs
 the ECO database (`scripts/signoff_dosemax.sh`). The plan is in the
 specification, Section 11, and its review in the design review, Section 4.
 
-Release 1.1 is signed off on ECO run 29: `signoff run
-signoff/pec_engine_dosemax.toml` gave SIGNOFF PASS with 29 checks, and the
-project's checks on the ECO database passed 11 of 11
-(`runs/15_dosemax_eco.rst`, Sections 14 to 17). What was measured:
+Release 1.1 is signed off on run 30: one `make signoff-dosemax
+FLOW_THREADS=8` in a clean checkout of commit 905676b with an empty build
+folder built release 1.0, ran the ECO, and ran `signoff run
+signoff/pec_engine_dosemax.toml`, which gave SIGNOFF PASS with 30 checks, and
+the project's checks on the ECO database, which passed 11 of 11
+(`runs/15_dosemax_eco.rst`, Section 17). What was measured:
 
-- Release 1.0 rebuilt from a clean checkout (flow runs 23 and 28) with the
-  same SHA-256 for all seven databases as flow run 22.
+- Release 1.0 rebuilt from a clean checkout (flow runs 23, 28 and 30) with
+  the same SHA-256 for all seven databases as flow run 22.
 - The patch adds 1,580 synthesized cells, 310 of them flops. The ECO
   replaces the cones of 17 registers (`apb_prdata[15:0]`, `apb_pslverr`),
   adds 310 flops, removes 55 dead gates, and proved 669 restructured cones
@@ -72,15 +74,17 @@ project's checks on the ECO database passed 11 of 11
   clock-pin slew and the port registers at FF), both traced to how the new
   flops were clocked. From run 29 the new `clk` flops have a clock tree of
   their own, cut after legalization, with one pin on one release net.
-- Run 29 (`make signoff-dosemax FLOW_THREADS=8` on run 28's release 1.0
-  build, ECO of commit 6b53825): setup +7.7 ps at SS, hold +7.2 ps at FF,
-  clock-pin slew 49.3 ps at TT, power 71.17 mW, IR drop 1.705%, cell area
-  10,295 um2; 2,489 cells added, 55 removed, 11 resized, 4 release cells
-  moved; port registers of `clk` from -28.2 to +29.2 ps of the mean at SS
-  and up to +27.4 ps at FF (limit 30 ps).
-- Open: run 29 did not start from a clean checkout (release 1.0 came from
-  run 28's build, checked by its SHA-256); the port registers have 0.8 ps of
-  room at SS; the second route needed a full reroute (DRT-1231). The hand-off
+- Run 30 repeated run 29 (the ECO of commit 6b53825 on run 28's release 1.0
+  build) database for database: every ECO database has the same SHA-256 in
+  both. Figures: setup +7.7 ps at SS, hold +7.2 ps at FF, clock-pin slew
+  49.3 ps at TT, power 71.17 mW, IR drop 1.705%, cell area 10,295 um2; 2,489
+  cells added, 55 removed, 11 resized, 4 release cells moved; port registers
+  of `clk` from -28.2 to +29.2 ps of the mean at SS and up to +27.4 ps at FF
+  (limit 30 ps). The coverage inputs hold by +9.8 ps at FF, over the ECO's
+  9 ps margin.
+- Open: the port registers have 0.8 ps of room at SS; the second route stops
+  on a pin without access point (DRT-1231) and then routes every net, which
+  takes 94 minutes (`runs/15_dosemax_eco.rst`, Section 18). The hand-off
   views of 1.1 come from `make dosemax-views` (integration notes,
   Section 12).
 
@@ -126,8 +130,8 @@ from flow run 22 (`make signoff` from a clean checkout of commit 7cbf8eb,
   and `make bench-faults` catches the removal with an internal check), the
   skid buffer's empty term, and the ingest clock gate's reset term. The two
   surviving mutants are the last two (`runs/11_bench_faults.rst`).
-- Hold at the coverage inputs is +4.1 ps at FF in the block's sign-off, less
-  than the ECO's margin of 9 ps. The ECO's repair stopped short of that
+- Release 1.0: hold at the coverage inputs is +4.1 ps at FF in the block's
+  sign-off, less than the ECO's margin of 9 ps (+9.8 ps in release 1.1). The ECO's repair stopped short of that
   margin on another endpoint (RSZ-0064), and the flow counts the input
   delays from a register nearer the mean of both corners than sign-off's FF
   reference, which reads the input paths about 5 ps shorter. That cause is
