@@ -123,43 +123,46 @@ dosemax-final-report:
 	  RUN_LOG_NAME_STEM=eco_final_report run
 
 # ==============================================================================
-# Hand-off views of release 1.1
+# Hand-off views of release 1.1.1
 # ==============================================================================
 
-DOSEMAX_VIEWS := build/views_dosemax
+# Views only: the databases keep run 30's SHA-256, which views.sh checks
+# first. The Liberty views carry the block's own derates, late and early.
+DOSEMAX_VIEWS      := build/views_dosemax
+DOSEMAX_VIEWS_WORK := $(DOSEMAX_WORK)/views
+DOSEMAX_TIMING     := build/signoff/pec_engine-dosemax/timing/func
 
-.PHONY: dosemax-views dosemax-views-check dosemax-views-check-bad
+.PHONY: dosemax-views dosemax-views-check dosemax-views-check-bad dosemax-views-released
 
 dosemax-views: dosemax-final
-	@mkdir -p $(DOSEMAX_VIEWS)
-	rm -f $(DOSEMAX_VIEWS)/*
-	cp $(DOSEMAX_RESULTS)/6_final.gds $(DOSEMAX_VIEWS)/pec_engine.gds
-	cp $(DOSEMAX_RESULTS)/6_final.v $(DOSEMAX_VIEWS)/pec_engine.v
-	cp $(DOSEMAX_RESULTS)/6_final.spef $(DOSEMAX_VIEWS)/pec_engine.spef
-	@for mode in func shift; do \
-	  for step in write check; do \
-	    env PEC_VIEWS=$(abspath $(DOSEMAX_VIEWS)) PEC_MODE=$$mode PEC_STEP=$$step \
-	      $(DOSEMAX_ORFS) RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
-	      RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$step run || exit 1; \
-	  done; \
-	done
-	@for corner in slow fast; do \
-	  env PEC_VIEWS=$(abspath $(DOSEMAX_VIEWS)) \
-	    $(DOSEMAX_ORFS) CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) \
-	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
-	done
-	@{ echo "corner,clock,mean_ps,earliest_ps,latest_ps,registers"; \
-	   cat $(DOSEMAX_VIEWS)/pec_engine_clocks_ss.csv $(DOSEMAX_VIEWS)/pec_engine_clocks_ff.csv; } \
-	  > $(DOSEMAX_VIEWS)/pec_engine_clocks.csv
-	rm -f $(DOSEMAX_VIEWS)/pec_engine_clocks_ss.csv $(DOSEMAX_VIEWS)/pec_engine_clocks_ff.csv
-	@ls -l $(DOSEMAX_VIEWS)
+	env PEC_DOSEMAX_RESULTS=$(DOSEMAX_RESULTS) PEC_VIEWS=$(abspath $(DOSEMAX_VIEWS)) \
+	  PEC_VIEWS_WORK=$(abspath $(DOSEMAX_VIEWS_WORK)) bash eco/dosemax/views.sh $(DOSEMAX_ORFS)
 
+# Held to sign-off's own timing at the ports, which a sign-off run of
+# signoff/pec_engine_dosemax.toml leaves in $(DOSEMAX_TIMING)
 dosemax-views-check:
-	VIEWS_DIR=$(DOSEMAX_VIEWS) CHECK_DIR=build/views_check_dosemax FLOW_HOME=$(FLOW_HOME) \
-	  bash scripts/views_check/run.sh
+	VIEWS_DERATED=1 VIEWS_DIR=$(DOSEMAX_VIEWS) CHECK_DIR=build/views_check_dosemax SIGNOFF_TIMING=$(DOSEMAX_TIMING) \
+	  FLOW_HOME=$(FLOW_HOME) bash scripts/views_check/run.sh
+
+# The nominal Liberty views that release 1.1 handed off, written again by
+# its recipe, for the third bad input
+DOSEMAX_RELEASED := build/views_dosemax_released
+
+dosemax-views-released: dosemax-final
+	@rm -rf $(DOSEMAX_RELEASED)
+	@mkdir -p $(DOSEMAX_RELEASED)
+	@for corner in slow fast; do \
+	  env PEC_VIEWS=$(abspath $(DOSEMAX_RELEASED)) \
+	    $(DOSEMAX_ORFS) NUM_CORES=2 CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) \
+	    RUN_LOG_NAME_STEM=views_released_$$corner run > $(DOSEMAX_RELEASED)/$$corner.log 2>&1 & \
+	done; wait
+	@grep -q 'FLW-0972' $(DOSEMAX_RELEASED)/slow.log && grep -q 'FLW-0972' $(DOSEMAX_RELEASED)/fast.log \
+	  || { echo "dosemax-views-released: a session failed, see $(DOSEMAX_RELEASED)"; exit 1; }
+	@ls -l $(DOSEMAX_RELEASED)/pec_engine_ss.lib $(DOSEMAX_RELEASED)/pec_engine_ff.lib
 
 dosemax-views-check-bad:
-	VIEWS_DIR=$(DOSEMAX_VIEWS) FLOW_HOME=$(FLOW_HOME) bash scripts/views_check/bad_views.sh $(BAD)
+	VIEWS_DERATED=1 VIEWS_DIR=$(DOSEMAX_VIEWS) SIGNOFF_TIMING=$(DOSEMAX_TIMING) RELEASED_VIEWS=$(DOSEMAX_RELEASED) \
+	  FLOW_HOME=$(FLOW_HOME) bash scripts/views_check/bad_views.sh $(BAD)
 
 # ==============================================================================
 # Project checks on the ECO database

@@ -4,49 +4,73 @@
 # =============================================================================
 
 # Every step runs, even after a failure, so one landing shows every result.
-# A step passes only on exit code 0.
+# A step passes only on exit code 0. The flow runs on JOBS threads and the
+# bench steps beside it on BENCH_JOBS, so that together they stay within the
+# machine's cores.
 
 cd "$(dirname "$0")/.."
 jobs=${JOBS:-8}
+bench_jobs=${BENCH_JOBS:-4}
 log_dir=build/ci
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
-
-passed=0
-failed=0
-failures=()
+start_all=$SECONDS
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
+  local status=0
   echo "=== $name: $*"
-  if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
+  "$@" > "$log_dir/$name.log" 2>&1 || status=$?
+  echo "$status" > "$log_dir/$name.status"
+  if [ "$status" -eq 0 ]; then
     echo "PASS  $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
     echo "FAIL  $name ($((SECONDS - start)) s), log $log_dir/$name.log"
   fi
   grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF|^FIGURE|^figures:|^TERM_LOOP|^BENCH_FAULTS|passed, .* failed|^check_' "$log_dir/$name.log" | tail -n 25
 }
 
-# Model and bench
-step model-test   python3 model/test_model.py
-step signoff-bench signoff run signoff/pec_engine.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff-ci
-step bench-faults  bash tb/faults/run.sh build/bench_faults
-step term-loop    scripts/term_loop.sh build/term_loop
+# Model and bench, release 1.0 and the patched copy of release 1.1
+bench_steps() {
+  step model-test      python3 model/test_model.py
+  step signoff-bench   signoff run signoff/pec_engine.toml --only lock,design,bench,mutants,coverage -j "$bench_jobs" --out build/signoff-ci
+  step bench-faults    bash tb/faults/run.sh build/bench_faults
+  step term-loop       scripts/term_loop.sh build/term_loop
+  step dosemax-sources make --no-print-directory dosemax-sources
+  step dosemax-bench   signoff run signoff/pec_engine_dosemax.toml --only lock,design,bench -j "$bench_jobs" --out build/signoff-ci-dosemax
+}
 
-# Release 1.1: the patched copy and its bench
-step dosemax-sources make --no-print-directory dosemax-sources
-step dosemax-bench   signoff run signoff/pec_engine_dosemax.toml --only lock,design,bench -j "$jobs" --out build/signoff-ci-dosemax
+# Flow through placement, then its two checks side by side
+flow_steps() {
+  step place make place FLOW_THREADS="$jobs"
+  step check-floorplan make check-floorplan FLOW_THREADS="$jobs" > "$log_dir/check-floorplan.out" &
+  step flow-early make flow-early FLOW_THREADS="$jobs"
+  wait
+  cat "$log_dir/check-floorplan.out"
+}
 
-# Flow through placement
-step place           make place FLOW_THREADS="$jobs"
-step flow-early      make flow-early FLOW_THREADS="$jobs"
-step check-floorplan make check-floorplan FLOW_THREADS="$jobs"
+bench_steps > "$log_dir/bench_steps.out" 2>&1 &
+bench_pid=$!
+flow_steps
+wait "$bench_pid"
+cat "$log_dir/bench_steps.out"
 
+# Tally
+passed=0
+failed=0
+failures=()
+for name in model-test signoff-bench bench-faults term-loop dosemax-sources dosemax-bench \
+            place flow-early check-floorplan; do
+  if [ "$(cat "$log_dir/$name.status" 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - start_all)) s"
 [ "$failed" -eq 0 ]

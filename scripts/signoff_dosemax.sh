@@ -28,7 +28,7 @@ tally() {
     failed=$((failed + 1))
     echo "FAIL  $name, log $log_dir/$name.log"
   fi
-  grep -E '^SIGNOFF|^figures:|^(SCAN_SHIFT|FOUR_STATE|PORT_ARRIVAL|VIEWS_CHECK|BAD_VIEWS|BENCH_FAULTS|RELEASE) |^(clk|pclk) |^(FAIL|OPEN) ' "$log_dir/$name.log" | tail -n 40
+  grep -E '^SIGNOFF|^figures:|^(SCAN_SHIFT|FOUR_STATE|PORT_ARRIVAL|VIEWS|VIEWS_LIBS|VIEWS_CHECK|BAD_VIEWS|BENCH_FAULTS|RELEASE) |^(clk|pclk) |^(FAIL|OPEN) ' "$log_dir/$name.log" | tail -n 40
 }
 
 step() {
@@ -59,13 +59,17 @@ step port-arrival    make --no-print-directory dosemax-port-arrival FLOW_THREADS
 # The stage digests cover the thread count, so the views must not remake the
 # final database: with another count every release stage would run again.
 step views           make --no-print-directory -o dosemax-final dosemax-views FLOW_THREADS="$jobs"
-step views-check     make --no-print-directory dosemax-views-check
-step views-bad-pin   make --no-print-directory dosemax-views-check-bad BAD=pin
-step views-bad-port  make --no-print-directory dosemax-views-check-bad BAD=port
+step views-released  make --no-print-directory -o dosemax-final dosemax-views-released FLOW_THREADS="$jobs"
 
 signoff_status=0
 wait "$signoff_pid" || signoff_status=$?
 tally signoff "$signoff_status"
+
+# The views check holds the views to the timing that sign-off wrote
+step views-check        make --no-print-directory dosemax-views-check
+step views-bad-pin      make --no-print-directory dosemax-views-check-bad BAD=pin
+step views-bad-port     make --no-print-directory dosemax-views-check-bad BAD=port
+step views-bad-released make --no-print-directory dosemax-views-check-bad BAD=released
 
 echo
 echo "$passed passed, $failed failed"

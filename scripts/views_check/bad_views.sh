@@ -6,7 +6,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-kind=${1:?usage: bad_views.sh pin|port}
+kind=${1:?usage: bad_views.sh pin|port|released}
 views=${VIEWS_DIR:-build/views}
 bad=build/views_bad_$kind
 out=build/views_check_bad_$kind
@@ -25,17 +25,37 @@ case $kind in
     expected='DRT-0073'
     ;;
   port)
-    # cov_valid left out of the SS view
+    # cov_valid left out of the SS view (the late one of derated views)
     file=pec_engine_ss.lib
+    [ "${VIEWS_DERATED:-0}" = 1 ] && file=pec_engine_ss_late.lib
     expected='block pins without a top port: u_stripe0/cov_valid'
+    ;;
+  released)
+    # The nominal Liberty views of release 1.1 in place of the derated ones,
+    # each as both the early and the late view of its corner, under the
+    # library name of the view it replaces
+    released=${RELEASED_VIEWS:?RELEASED_VIEWS names the released Liberty views}
+    for corner in ss ff; do
+      [ -s "$released/pec_engine_$corner.lib" ] || { echo "missing $released/pec_engine_$corner.lib"; exit 2; }
+      for side in early late; do
+        rm "$bad/pec_engine_${corner}_$side.lib"
+        sed "s/^library (pec_engine) {$/library (pec_engine_${corner}_$side) {/" "$released/pec_engine_$corner.lib" \
+          > "$bad/pec_engine_${corner}_$side.lib"
+        grep -q "^library (pec_engine_${corner}_$side) {$" "$bad/pec_engine_${corner}_$side.lib" \
+          || { echo "no library line in $released/pec_engine_$corner.lib"; exit 2; }
+      done
+    done
+    echo "$bad: pec_engine_ss.lib and pec_engine_ff.lib of $released as early and late views"
+    file=""
+    expected='views differ by'
     ;;
   *)
     echo "unknown fault $kind"
     exit 2
     ;;
 esac
-rm "$bad/$file"
-python3 - "$kind" "$views/$file" "$bad/$file" <<'EOF' || exit 2
+[ -z "$file" ] || rm "$bad/$file"
+[ -z "$file" ] || python3 - "$kind" "$views/$file" "$bad/$file" <<'EOF' || exit 2
 import re
 import sys
 

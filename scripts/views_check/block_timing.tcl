@@ -57,13 +57,16 @@ foreach line $lines {
 }
 
 # The block pass reads the standalone SDC as it is. The nominal pass times
-# the block as the views were written: write_timing_model sets the derates
-# aside, and the views were made from an SDC without its driving cells.
-if {$pass eq "nominal"} {
+# the block as nominal views were written: write_timing_model sets the
+# derates aside, and the views were made from an SDC without its driving
+# cells. The clock pass keeps the derates and the inputs' drivers and drops
+# only the clock ports' drivers, as every view has an ideal clock edge.
+if {$pass in {nominal clock}} {
   set kept {}
   set dropped 0
   foreach line $lines {
-    if {[string match "set_driving_cell*" [string trim $line]]} {
+    set driver [string match "set_driving_cell*" [string trim $line]]
+    if {$driver && ($pass eq "nominal" || [regexp {get_ports \{(clk|pclk)\}} $line])} {
       incr dropped
     } else {
       lappend kept $line
@@ -73,7 +76,7 @@ if {$pass eq "nominal"} {
     puts "VIEWS_CHECK FAIL block timing: $sdc has no set_driving_cell to leave out"
     exit 1
   }
-  set sdc $work/block_${corner}_nominal.sdc
+  set sdc $work/block_${corner}_$pass.sdc
   set handle [open $sdc w]
   puts $handle [join $kept "\n"]
   close $handle
@@ -92,3 +95,69 @@ set prefix $work/block_${corner}_$pass
 file delete -force $prefix.slack $prefix.paths
 report_interfaces "$pass $corner" $prefix.slack $prefix.paths
 puts "views_check $pass $corner reported"
+
+# ==============================================================================
+# Mean clock arrival and sign-off's slack at the ports
+# ==============================================================================
+
+# The mean clock arrival of the pass, as the clocks file gives it: registers
+# without SRAM clock pins and clock gates, each midway between its early and
+# late rising arrival.
+if {$pass eq "nominal" || $::env(VIEWS_DERATED) ne "1"} {
+  exit
+}
+foreach clock {clk pclk} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram_* $cell] || [string match ICG* $cell]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
+    set late  [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+    set sum [expr {$sum + ($late + $early) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    puts "VIEWS_CHECK FAIL block timing: no register of $clock"
+    exit 1
+  }
+  puts [format "views_check %s %s mean %s %.2f registers %d" $pass $corner $clock \
+    [sta::time_sta_ui [expr {$sum / $count}]] $count]
+}
+
+# Every slack that sign-off reports at an endpoint that is a port, or on a
+# path that starts at one, must be the block pass's at that endpoint.
+if {$pass ne "block" || ![info exists ::env(SIGNOFF_TSV)]} {
+  exit
+}
+set handle [open $::env(SIGNOFF_TSV)]
+set rows 0
+set worst_difference 0.0
+set worst_row ""
+while {[gets $handle line] >= 0} {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] ne "slack"} {
+    continue
+  }
+  lassign $fields - delay - - value endpoint startpoint
+  if {[string first / $endpoint] >= 0 && [string first / $startpoint] >= 0} {
+    continue
+  }
+  set object [expr {[string first / $endpoint] >= 0 ? [get_pins $endpoint] : [get_ports $endpoint]}]
+  set slack [get_property $object slack_$delay]
+  set difference [expr {abs($slack - $value * 1000.0)}]
+  incr rows
+  if {$difference >= $worst_difference} {
+    set worst_difference $difference
+    set worst_row "$delay $endpoint from $startpoint, sign-off [format %.2f [expr {$value * 1000.0}]] ps"
+  }
+}
+close $handle
+if {$rows == 0} {
+  puts "VIEWS_CHECK FAIL block timing: no port rows in $::env(SIGNOFF_TSV)"
+  exit 1
+}
+puts [format "views_check signoff %s rows %d worst_difference %.3f at %s" $corner $rows $worst_difference $worst_row]

@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # Times in ps and loads in fF. The session sets clk_latency and pclk_latency,
-# the mean insertion delays of the corner, and port_driver, the cell that
-# drives every input (none for an ideal edge), before it reads this file.
+# the mean insertion delays of the corner, port_driver, the cell that drives
+# every input (none for an ideal edge), top_cells_derated, corner and pass
+# before it reads this file.
 
 # ==============================================================================
 # Clocks
@@ -43,10 +44,17 @@ if {$port_driver ne ""} {
 }
 set_load 10.0 [all_outputs]
 
-# Only the top's wires take the on-chip variation derate. A cell derate would
-# also scale the arcs of the Liberty views.
+# The top's wires take the on-chip variation derate, and its cells too where
+# the views carry the block's own derates, whose arcs must not take it again.
+# Nominal views take no cell derate, which would scale their arcs.
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late  -net_delay 1.05
+if {$top_cells_derated} {
+  set_timing_derate -early -cell_delay 0.95
+  set_timing_derate -late  -cell_delay 1.05
+  set_timing_derate -early -cell_delay 1.0 [get_lib_cells */pec_engine]
+  set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */pec_engine]
+}
 
 # Functional mode
 set_case_analysis 0 [get_ports scan_en]
@@ -77,6 +85,14 @@ proc budget {clock budget inputs outputs} {
 
 # Coverage input (clk)
 budget clk_ports 578.0 [stripe_ports {cov_valid cov_data[*] cov_last}] [stripe_ports cov_ready]
+
+# With derated views at SS, the routed top gives cov_ready the ASIC's share
+# counted from the top port, as the integration notes give it (Port
+# Budgets): the coverage budget counts from the block's pin, and the top's
+# route to its port takes part of it. The ideal pass keeps the budget.
+if {$top_cells_derated && $corner eq "ss" && $pass eq "routed"} {
+  set_output_delay -clock clk_ports -max 566.0 [stripe_ports cov_ready]
+}
 
 # Dose output (clk)
 budget clk_ports 400.0 [stripe_ports dose_ready] [stripe_ports {dose_valid dose_data[*] dose_last}]

@@ -19,9 +19,27 @@ fail() {
   exit 1
 }
 
+# Nominal views (releases 1.0 and 1.1) hold one Liberty view and one
+# standalone SDC for both corners. Derated views hold a late and an early
+# Liberty view and the standalone SDC of each corner, and are checked against
+# sign-off's own timing in SIGNOFF_TIMING (CORNER/sta.tsv).
+derated=${VIEWS_DERATED:-0}
+if [ "$derated" = 1 ]; then
+  signoff_timing=${SIGNOFF_TIMING:-}
+  [ -n "$signoff_timing" ] || fail "derated views need SIGNOFF_TIMING"
+  view_files="pec_engine_ss_late.lib pec_engine_ss_early.lib pec_engine_ff_late.lib pec_engine_ff_early.lib
+              pec_engine_func_ss.sdc pec_engine_func_ff.sdc"
+  for corner in SS FF; do
+    [ -s "$signoff_timing/$corner/sta.tsv" ] || fail "missing $signoff_timing/$corner/sta.tsv"
+  done
+  block_passes="block clock"
+else
+  view_files="pec_engine_ss.lib pec_engine_ff.lib pec_engine_func.sdc"
+  block_passes="block nominal"
+fi
+
 # Inputs
-for file in pec_engine.lef pec_engine.v pec_engine.spef pec_engine_ss.lib pec_engine_ff.lib \
-            pec_engine_clocks.csv pec_engine_func.sdc; do
+for file in pec_engine.lef pec_engine.v pec_engine.spef pec_engine_clocks.csv $view_files; do
   [ -s "$views/$file" ] || fail "missing $views/$file"
 done
 for file in lef/asap7_tech_1x_201209.lef lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -48,7 +66,7 @@ session() {
   shift
   (
     ulimit -v $memory_kb
-    exec env VIEWS_DIR="$views" CHECK_DIR="$out" PLATFORM_DIR="$platform" "$@" \
+    exec env VIEWS_DIR="$views" CHECK_DIR="$out" PLATFORM_DIR="$platform" VIEWS_DERATED="$derated" "$@" \
       timeout $time_limit /usr/bin/time -f "views_check session $name$suffix seconds %e peak_kb %M" \
       openroad -no_init -no_splash -threads $threads -exit "$scripts/$name.tcl"
   ) > "$out/$name$suffix.log" 2>&1
@@ -66,12 +84,17 @@ for corner in ss ff; do
     session top_timing CHECK_CORNER=$corner CHECK_PASS=$pass \
       || fail "top timing $corner $pass, see $out/top_timing$suffix.log"
   done
-  for pass in block nominal; do
+  for pass in $block_passes; do
     suffix=_${corner}_$pass
-    session block_timing CHECK_CORNER=$corner CHECK_PASS=$pass CHECK_SDC="$views/pec_engine_func.sdc" \
+    if [ "$derated" = 1 ]; then
+      block_inputs=(CHECK_SDC="$views/pec_engine_func_$corner.sdc" SIGNOFF_TSV="$signoff_timing/${corner^^}/sta.tsv")
+    else
+      block_inputs=(CHECK_SDC="$views/pec_engine_func.sdc")
+    fi
+    session block_timing CHECK_CORNER=$corner CHECK_PASS=$pass "${block_inputs[@]}" \
       || fail "block timing $corner $pass, see $out/block_timing$suffix.log"
   done
 done
 
 # Verdict
-python3 $scripts/summary.py "$out" "$views"
+VIEWS_DERATED=$derated python3 $scripts/summary.py "$out" "$views"

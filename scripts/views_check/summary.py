@@ -4,6 +4,7 @@
 # =============================================================================
 
 import csv
+import os
 import re
 import sys
 from pathlib import Path
@@ -15,6 +16,20 @@ INTERFACES = ("cov_in", "cov_ready", "dose_out", "dose_ready", "apb_in", "apb_ou
 # Load interpolation of the views' output tables between 5.76 and 11.52 fF,
 # and the rounding of the reports
 TABLE_ALLOWANCE = 2.0
+
+# Derated views are held to sign-off's slack at the ports, which the block
+# pass must give within this much
+SIGNOFF_MATCH = 1.0
+
+# The clocks file's means against the clock pass's, in ps: one rounding of
+# the file
+CLOCKS_MATCH = 0.06
+
+# A derated view this much more pessimistic than the block needs its cause
+# in the record
+PESSIMISM_NOTE = 30.0
+
+DERATED = os.environ.get("VIEWS_DERATED", "0") == "1"
 
 failures = []
 
@@ -44,8 +59,8 @@ def line_value(text, pattern, what):
 def sessions(out):
     names = ["top_physical"]
     for corner in CORNERS:
-        names += [f"top_timing_{corner}_ideal", f"top_timing_{corner}_routed",
-                  f"block_timing_{corner}_block", f"block_timing_{corner}_nominal"]
+        names += [f"top_timing_{corner}_ideal", f"top_timing_{corner}_routed", f"block_timing_{corner}_block",
+                  f"block_timing_{corner}_clock" if DERATED else f"block_timing_{corner}_nominal"]
     rows = []
     for name in names:
         status = read(out / f"{name}.status").strip()
@@ -171,6 +186,34 @@ def network_delays(lines):
             if (match := re.match(r"^\s+(-?\d+\.\d+)\s+-?\d+\.\d+\s+clock network delay \(propagated\)$", line))]
 
 
+def block_figures(out, corner, means):
+    """Match of the block pass with sign-off, and of the clock pass's mean
+    arrivals with the clocks file."""
+    lines = []
+    log = read(out / f"block_timing_{corner}_clock.log")
+    for clock in ("clk", "pclk"):
+        match = line_value(log, rf"^views_check clock {corner} mean {clock} (-?\d+\.\d+) registers \d+$",
+                           f"clock pass mean of {clock} at {corner}")
+        if match and (corner, clock) in means:
+            difference = float(match.group(1)) - means[(corner, clock)]
+            if abs(difference) > CLOCKS_MATCH:
+                fail(f"clock pass mean of {clock} at {corner} {float(match.group(1)):.2f} ps, "
+                     f"clocks file {means[(corner, clock)]:.1f} ps")
+            lines.append(f"{corner:6} {clock} mean arrival without the clock driver {float(match.group(1)):.2f} ps, "
+                         f"clocks file {means[(corner, clock)]:.1f} ps")
+    log = read(out / f"block_timing_{corner}_block.log")
+    match = line_value(log, rf"^views_check signoff {corner} rows (\d+) worst_difference (\S+) at (.*)$",
+                       f"sign-off match at {corner}")
+    if match:
+        rows, difference = int(match.group(1)), float(match.group(2))
+        if difference > SIGNOFF_MATCH:
+            fail(f"block pass {difference:.3f} ps from sign-off at {corner} ({match.group(3)}), "
+                 f"limit {SIGNOFF_MATCH} ps")
+        lines.append(f"{corner:6} block pass against sign-off's sta.tsv: {rows} port slacks, worst difference "
+                     f"{difference:.3f} ps ({match.group(3)})")
+    return lines
+
+
 def terms(path, means, corner):
     """Reference distance r and output hold spread h of each row."""
     parts = sections(path)
@@ -198,7 +241,7 @@ def terms(path, means, corner):
                 continue
             r = abs(reference - means[(corner, clock)])
             h = 0.0
-            if end and check == "hold":
+            if end and check == "hold" and not DERATED:
                 latest = re.search(rf"^{re.escape(end.group(1))} \(output\)\s+-?\d+\.\d+\s+(-?\d+\.\d+)\s+-?\d+\.\d+ \((?:MET|VIOLATED)\)$",
                                    "\n".join(parts.get((interface, "latest"), [])), re.M)
                 if not latest or not arrival:
@@ -296,41 +339,67 @@ def main():
               f"{' '.join(sorted(tied, key=lambda name: (len(name), name)))}")
 
     print()
-    print("  Slack in ps: top (routed top), block (flat, own constraints), diff = top - block;")
-    print("  ideal (top, ideal wires and edges), nominal (flat, no derates or drivers),")
-    print("  views = ideal - nominal, tol = r + h + 2 (r: reference clock to mean, h: output hold spread)")
+    if DERATED:
+        print("  Slack in ps: top (routed top), block (flat, sign-off's constraints, derates and drivers),")
+        print("  diff = top - block; ideal (top, ideal wires, driven inputs), views = ideal - block,")
+        print("  tol = r + c + 2 (r: reference clock to mean, c: the clock ports' drivers)")
+        reference = "block"
+    else:
+        print("  Slack in ps: top (routed top), block (flat, own constraints), diff = top - block;")
+        print("  ideal (top, ideal wires and edges), nominal (flat, no derates or drivers),")
+        print("  views = ideal - nominal, tol = r + h + 2 (r: reference clock to mean, h: output hold spread)")
+        reference = "nominal"
     print()
     header = f"  {'corner':6} {'check':5} {'interface':10} {'top':>9} {'block':>9} {'diff':>9}   " \
-             f"{'ideal':>9} {'nominal':>9} {'views':>8} {'tol':>6}"
+             f"{'ideal':>9} {reference:>9} {'views':>8} {'tol':>6}"
+    if DERATED:
+        header += f" {'r':>6} {'c':>6}"
     print(header)
+    matches = []
     for corner in CORNERS:
         routed = slacks(out / f"top_{corner}_routed.slack", "routed", corner)
         ideal = slacks(out / f"top_{corner}_ideal.slack", "ideal", corner)
         block = slacks(out / f"block_{corner}_block.slack", "block", corner)
-        nominal = slacks(out / f"block_{corner}_nominal.slack", "nominal", corner)
-        bounds = terms(out / f"block_{corner}_nominal.paths", means, corner) if means else {}
+        if DERATED:
+            nominal = block
+            clock_pass = slacks(out / f"block_{corner}_clock.slack", "clock", corner)
+            matches += block_figures(out, corner, means)
+            bounds = terms(out / f"block_{corner}_clock.paths", means, corner) if means else {}
+        else:
+            nominal = slacks(out / f"block_{corner}_nominal.slack", "nominal", corner)
+            bounds = terms(out / f"block_{corner}_nominal.paths", means, corner) if means else {}
         for check in CHECKS:
             for interface in INTERFACES:
                 key = (interface, check)
                 if not all(key in table for table in (routed, ideal, block, nominal, bounds)):
                     continue
                 r, h = bounds[key]
+                if DERATED:
+                    if key not in clock_pass:
+                        continue
+                    h = abs(block[key] - clock_pass[key])
                 tolerance = r + h + TABLE_ALLOWANCE
                 views_error = ideal[key] - nominal[key]
                 mark = ""
                 if abs(views_error) > tolerance:
                     mark = "  FAIL views"
                     fail(f"{corner} {interface} {check}: views differ by {views_error:.2f} ps, tolerance {tolerance:.2f} ps")
+                elif DERATED and views_error < -PESSIMISM_NOTE:
+                    mark = "  pessimistic"
                 if routed[key] < 0:
                     mark += "  FAIL top slack"
                     fail(f"{corner} {interface} {check}: top slack {routed[key]:.2f} ps")
+                terms_text = f" {r:6.2f} {h:6.2f}" if DERATED else ""
                 print(f"  {corner:6} {check:5} {interface:10} {routed[key]:9.2f} {block[key]:9.2f} "
                       f"{routed[key] - block[key]:9.2f}   {ideal[key]:9.2f} {nominal[key]:9.2f} "
-                      f"{views_error:8.2f} {tolerance:6.2f}{mark}")
+                      f"{views_error:8.2f} {tolerance:6.2f}{terms_text}{mark}")
         figures = worst(out, corner, tied)
         if figures:
             print(f"  {corner:6} worst top slack of every path: setup {figures[0]:.2f} ps, hold {figures[1]:.2f} ps; "
                   f"untimed: {figures[2]['reset']} reset pins, {figures[2]['tied']} outputs tied in the netlist")
+
+    for line in matches:
+        print(f"  {line}")
 
     print()
     total = sum(seconds for _, seconds, _ in runs)

@@ -23,7 +23,11 @@ proc result {args} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $views/pec_engine.lef
-read_liberty $views/pec_engine_ss.lib
+if {$::env(VIEWS_DERATED) eq "1"} {
+  read_liberty $views/pec_engine_ss_late.lib
+} else {
+  read_liberty $views/pec_engine_ss.lib
+}
 read_verilog $work/pec_engine_stripes.v
 link_design pec_engine_stripes
 
