@@ -223,14 +223,24 @@ On the release views it passed with no overflow and no unconnected supply
 pin. Its worst top slack was +16.4 ps of setup at SS (``cov_ready``) and
 +20.9 ps of hold at FF (``scan_in``).
 
-The Liberty views carry no OCV derates and only the latest clock-to-output
-delay of each output. Against the block's own flat timing with the sign-off
-derates and drivers, they read up to 64 ps more slack at the ports (FF hold
-at ``cov_in``: 4.7 ps flat, 39.8 ps at the top), so the ASIC must apply its
-own derates to the paths to and from the block. The eleven ``apb_prdata``
-bits that no register defines are tied low and have no arc. The shared APB
-inputs of the check's top run unbuffered over 1.39 mm and take 3.5 ns at
-SS, so the ASIC must buffer them.
+The Liberty views of releases 1.0 and 1.1 carry no OCV derates and only
+the latest clock-to-output delay of each output. Against the block's own
+flat timing with the sign-off derates and drivers, they read up to 64 ps
+more slack at the ports (FF hold at ``cov_in``: 4.7 ps flat, 39.8 ps at the
+top), so with them the ASIC must apply its own derates to the paths to and
+from the block. The views of release 1.1.1 carry the block's own derates
+and both clock-to-output delays, and their accuracy against the block's
+sign-off timing is given by interface in Section 12.2. The eleven
+``apb_prdata`` bits that no register defines are tied low and have no arc.
+The shared APB inputs of the check's top run unbuffered over 1.39 mm and
+take 3.5 ns at SS, so the ASIC must buffer them.
+
+With the derated views at SS, ``cov_ready`` meets its 578 ps budget at the
+block's pin with 2.5 ps to spare. The budget counts from the pin, so the
+ASIC's route from the pin to its top port is part of it. In the check's top
+that route takes 13.8 ps, which leaves the ASIC 566 ps for ``cov_ready``
+from such a top port at SS. Every other port keeps the budgets of the table
+above at SS and FF.
 
 8 Power
 =======
@@ -310,8 +320,9 @@ Three design faults no input shows     a status hold removed altogether, the ski
                                        with their reasons, and the two surviving mutants among them
 SRAM figures                           timing, power and IR drop through the macros rest on their
                                        typical-only views and are estimates
-Timing views                           no OCV derates, only the latest clock-to-output of each output,
-                                       and no arcs for the eleven tied ``apb_prdata`` bits
+Timing views                           releases 1.0 and 1.1: no OCV derates, only the latest
+                                       clock-to-output of each output; every release: no arcs for the
+                                       eleven tied ``apb_prdata`` bits
 Views check                            reads neither the GDS nor the ``shift`` constraints, builds no
                                        clock tree and routes the top globally only
 M9 over the block                      the abstract obstructs it, so the ASIC's straps must be drawn
@@ -335,16 +346,100 @@ Register map                DOSEMAX at 0x18, read-only, the largest dose of the 
 ID                          0x5045_4302 (version 2), against 0x5045_4301 in release 1.0
 Software                    read TILES, then DOSEMAX, and TILES again where a tile may end
                             between the reads (interface specification, Section 7)
-Timing and physical views   from the ECO's final database (runs 29 and 30), written by
-                            ``make dosemax-views`` into ``build/views_dosemax``
+Timing and physical views   from the ECO's final database (runs 29 and 30); release 1.1.1
+                            replaces the timing views (Section 12.1)
 ==========================  ==============================================================
 
 Release 1.1 is signed off on run 30 from a clean checkout, whose ECO
 database has the SHA-256 of run 29's (``runs/15_dosemax_eco.rst``, Sections
-15 to 17). The views that ``make dosemax-views`` wrote from that database passed the views check: eight copies at a top, with +20.75 ps
-of setup at SS and +24.23 ps of hold at FF at the worst top path. These are
-the hand-off views of release 1.1; they are rebuilt from the checkout by
-``make signoff-dosemax`` and are not committed. The clock arrivals of the 1.1
-views differ from release 1.0's by a few picoseconds, so the integrator takes
-them from the ``pec_engine_clocks.csv`` written with them. Release 1.0's views
-of Section 2 describe the block without DOSEMAX.
+15 to 17). The views first written from that database, by release 1.0's
+recipe, passed the views check of that release: eight copies at a top, with
++20.75 ps of setup at SS and +24.23 ps of hold at FF at the worst top path.
+Their two Liberty views are nominal, like release 1.0's, and ``make
+dosemax-views-released`` writes them again into
+``build/views_dosemax_released``, byte for byte as run 30 handed them off.
+The clock arrivals of the 1.1 views differ from release 1.0's by a few
+picoseconds, so the integrator takes them from the ``pec_engine_clocks.csv``
+written with them. Release 1.0's views of Section 2 describe the block
+without DOSEMAX.
+
+12.1 Views of release 1.1.1
+---------------------------
+
+Release 1.1.1 is release 1.1's database with new timing views. The layout,
+netlist, SPEF, abstract and ports are unchanged, and ``make dosemax-views``
+checks the SHA-256 of the ECO's databases (``eco/dosemax/release_1_1.sha256``)
+before it writes ``build/views_dosemax``, as listed in the following table.
+
+============================  ========================================  =============================================
+File                          View                                      Made by
+============================  ========================================  =============================================
+``pec_engine.gds``            layout                                    the ECO's final stage
+``pec_engine.lef``            abstract                                  ``write_abstract_lef``, as in Section 2
+``pec_engine.v``              netlist, with scan chains                 the ECO's final stage
+``pec_engine.spef``           parasitics                                extraction of the routed layout
+``pec_engine_ss_late.lib``    timing model, SS, late                    nominal model moved by the derated timing
+``pec_engine_ss_early.lib``   timing model, SS, early                   nominal model moved by the derated timing
+``pec_engine_ff_late.lib``    timing model, FF, late                    nominal model moved by the derated timing
+``pec_engine_ff_early.lib``   timing model, FF, early                   nominal model moved by the derated timing
+``pec_engine_func_ss.sdc``    constraints, ``func`` mode, SS            ``write_sdc`` in a session with SS alone
+``pec_engine_func_ff.sdc``    constraints, ``func`` mode, FF            ``write_sdc`` in a session with FF alone
+``pec_engine_shift_ss.sdc``   constraints, ``shift`` mode, SS           ``write_sdc`` in a session with SS alone
+``pec_engine_shift_ff.sdc``   constraints, ``shift`` mode, FF           ``write_sdc`` in a session with FF alone
+``pec_engine_clocks.csv``     clock insertion delays                    the SS and FF model sessions, derated
+============================  ========================================  =============================================
+
+Each corner has a late and an early view with the same arcs, to be read
+with OpenSTA's ``read_liberty -max`` (late) and ``read_liberty -min``
+(early). The late view serves setup and every max path; its setup and hold
+constraints carry the block's own 5% OCV as sign-off applies it, and its
+clock-to-output tables the latest arrival at each output under the late
+derate. The early view serves hold and every min path; it has the same
+constraints and the earliest arrival at each output under the early derate.
+The slopes of the output tables are the output driver's, derated. The
+inputs' constraints are those of a port driven by the ``BUFx2_ASAP7_75t_L``
+of the budgets, less that driver's own delay, which the ASIC counts with its
+own driver. No driving cell is counted into any arc, and the clock pins keep
+an ideal edge, so the clock ports' source latency is the ASIC's. The views
+are characterized in the ``func`` mode, so ``scan_en`` has no arc; the
+``shift`` constraints are handed off for flat timing.
+
+The standalone constraints are written for each corner, since the
+register nearest the mean clock arrival differs between corners. With the
+netlist and SPEF they time the block flat as the block's sign-off does: at
+every port that sign-off reports, the ``func`` files gave sign-off's slack
+within 0.001 ps in run 31 (``runs/16_views_derated.rst``).
+
+12.2 Accuracy of the release 1.1.1 views
+----------------------------------------
+
+``make dosemax-views-check`` compares the ideal top through the views, with
+driven inputs and its own derates, with the block's sign-off timing at each
+interface. The views differ from the block by r, the distance between the
+reference register's arrival and the mean, since sign-off counts the
+budgets from that register's late arrival on max paths and its early
+arrival on min paths while the ASIC counts from the mean. The figures of
+run 31 are given in the following table, in ps, as the views' slack less
+the block's at each interface's worst path, with r in parentheses (positive:
+the views read more slack than the block).
+
+==============  ===============  ===============  ===============  ===============
+Interface       SS setup         SS hold          FF setup         FF hold
+==============  ===============  ===============  ===============  ===============
+``cov_in``      +33.4 (31.1)     +33.5 (31.1)     +17.5 (16.4)     +17.4 (16.4)
+``cov_ready``   -30.5 (31.1)     -31.5 (31.1)     -15.9 (16.4)     -16.8 (16.4)
+``dose_out``    -30.6 (31.1)     -31.6 (31.1)     -15.8 (16.4)     -16.8 (16.4)
+``dose_ready``  +33.2 (31.1)     +33.8 (31.1)     +17.4 (16.4)     +17.5 (16.4)
+APB inputs      +8.9 (5.2)       +9.1 (5.2)       +4.7 (3.2)       +4.3 (2.7)
+APB outputs     -4.5 (5.2)       -5.5 (5.2)       -2.6 (3.2)       -3.1 (2.7)
+``scan_in``     +33.3 (31.1)     +11.1 (31.1)     +17.4 (16.4)     +6.2 (16.4)
+``scan_out``    -29.9 (31.1)     -31.6 (31.1)     -15.2 (16.4)     -16.9 (16.4)
+==============  ===============  ===============  ===============  ===============
+
+Beyond r, the views read at most 2.7 ps more slack than the block (the APB
+inputs at SS, where the ``pclk`` driver's share is largest) and at most
+1.5 ps less. On the inputs, the views are optimistic by r at setup and at
+hold: an ASIC that needs sign-off's figures there must time the block flat
+with the netlist, SPEF and the corner's standalone constraints. On the
+outputs they are pessimistic by r. With these views, ``cov_ready`` leaves
+the ASIC 566 ps at SS from a top port placed as in the check (Section 7).

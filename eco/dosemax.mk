@@ -138,6 +138,17 @@ dosemax-views: dosemax-final
 	env PEC_DOSEMAX_RESULTS=$(DOSEMAX_RESULTS) PEC_VIEWS=$(abspath $(DOSEMAX_VIEWS)) \
 	  PEC_VIEWS_WORK=$(abspath $(DOSEMAX_VIEWS_WORK)) bash eco/dosemax/views.sh $(DOSEMAX_ORFS)
 
+# A diagnostic of the tool: the model written after a derated timing update,
+# for comparison with the nominal model of dosemax-views
+.PHONY: dosemax-views-probe
+
+dosemax-views-probe:
+	@for corner in slow fast; do \
+	  env PEC_VIEWS_WORK=$(abspath $(DOSEMAX_VIEWS_WORK)) \
+	    $(DOSEMAX_ORFS) NUM_CORES=2 CORNERS=$$corner RUN_SCRIPT=$(abspath eco/dosemax/model_probe.tcl) \
+	    RUN_LOG_NAME_STEM=views_probe_$$corner run || exit 1; \
+	done
+
 # Held to sign-off's own timing at the ports, which a sign-off run of
 # signoff/pec_engine_dosemax.toml leaves in $(DOSEMAX_TIMING)
 dosemax-views-check:

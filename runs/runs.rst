@@ -54,6 +54,7 @@ Run  Stage               Setup WNS   Setup TNS     Hold WNS    Overflow      DRC
 28   DOSEMAX ECO, final  +10.3 ps    0             +3.6 ps     n/a           0           10,296 um2  Release 1.1, the DOSEMAX ECO
 29   DOSEMAX ECO, final  +7.7 ps     0             +7.2 ps     n/a           0           10,295 um2  Release 1.1, the DOSEMAX ECO
 30   DOSEMAX ECO, clean  +7.7 ps     0             +7.2 ps     n/a           0           10,295 um2  Release 1.1, the DOSEMAX ECO
+31   views, derated      +7.7 ps     0             +7.2 ps     n/a           0           10,295 um2  Release 1.1.1, Derated Timing Views
 ===  ==================  ==========  ============  ==========  ============  ==========  ==========  ==========================================
 
 [1] The floorplan's repair with wire-load estimates found no setup
@@ -105,32 +106,36 @@ and holds the figures that sign-off's check ``record`` compares with.
 The commands and their times on 8 threads are given in the following table.
 Each stage reruns only when the content of its inputs changes.
 
-==========================  ========  ====================================================
-Command                     Time      Does
-==========================  ========  ====================================================
-``make synth``              2.2 min   Yosys synthesis, ``1_synth.odb``
-``make floorplan``          1.8 min   outline, macros, blockages, scan swap, taps, grid
-``make place``              7.1 min   stitching, pins, placement, timing report, picture
-``make cts``                4.8 min   tree, SRAM buffers, split nets, port balancing, repair
-``make route``              40 min    global route and repair (8 min), gate, detailed route
-                                      (31 min, 26 GB)
-``make eco``                21 min    port registers, repair on the routed mean and one
-                                      detailed route; a second, full route if the first stops
-``make final``              5.2 min   fill, ``6_final.odb``, report, GDS, picture
-``make signoff``            28 min    after the stages through ``final``: the full sign-off
-                                      (14 min) and ``scripts/signoff_all.sh`` (14 min)
-``make views``              5.3 min   the hand-off views of the final database
-``make views-check``        2.3 min   eight copies at a top from the views alone
-``make port-arrival``       1 min     port registers against the mean at SS, TT and FF
-``make bench-faults``       2.2 min   planted faults and internal checks of the bench
-``make check-floorplan``    1.5 min   floorplan and settings against the plan
-``make flow-checks``        1.5 min   names, check_setup, macros, legality, supplies
-``make flow-early``         3.5 min   ``flow-checks`` and the early sign-off
-``make cell-count``         10 s      ``runs/cell_count.rst`` from the netlist
-==========================  ========  ====================================================
+==============================  ========  ====================================================
+Command                         Time      Does
+==============================  ========  ====================================================
+``make synth``                  2.2 min   Yosys synthesis, ``1_synth.odb``
+``make floorplan``              1.8 min   outline, macros, blockages, scan swap, taps, grid
+``make place``                  7.1 min   stitching, pins, placement, timing report, picture
+``make cts``                    4.8 min   tree, SRAM buffers, split nets, port balancing, repair
+``make route``                  40 min    global route and repair (8 min), gate, detailed route
+                                          (31 min, 26 GB)
+``make eco``                    21 min    port registers, repair on the routed mean and one
+                                          detailed route; a second, full route if the first stops
+``make final``                  5.2 min   fill, ``6_final.odb``, report, GDS, picture
+``make signoff``                28 min    after the stages through ``final``: the full sign-off
+                                          (14 min) and ``scripts/signoff_all.sh`` (14 min)
+``make views``                  5.3 min   the hand-off views of the final database
+``make views-check``            2.3 min   eight copies at a top from the views alone
+``make port-arrival``           1 min     port registers against the mean at SS, TT and FF
+``make bench-faults``           2.2 min   planted faults and internal checks of the bench
+``make check-floorplan``        1.5 min   floorplan and settings against the plan
+``make flow-checks``            1.5 min   names, check_setup, macros, legality, supplies
+``make flow-early``             3.5 min   ``flow-checks`` and the early sign-off
+``make cell-count``             10 s      ``runs/cell_count.rst`` from the netlist
+``make dosemax-views``          5.9 min   release 1.1.1's views: constraints of each mode and
+                                          corner, early and late Liberty views
+``make dosemax-views-check``    3.1 min   the views check against sign-off's timing
+==============================  ========  ====================================================
 
 The times are those of flow run 22, where it ran the command, and from a
-clean checkout ``make signoff`` took 109 minutes.
+clean checkout ``make signoff`` took 109 minutes. The two ``dosemax-views``
+times are those of run 31 and of its trial on the same database.
 
 Run 29 is ``make signoff-dosemax FLOW_THREADS=8`` on run 28's build of
 release 1.0 (kept by input digests, not a clean checkout), with the ECO of
@@ -143,3 +148,10 @@ the SHA-256 of flow run 22, then the same ECO, whose databases have the
 SHA-256 of run 29's, and its sign-off, SIGNOFF PASS with 30 checks and the
 project's checks 11 of 11, in 6 h 0 min in all. Release 1.1 is signed off on
 it.
+
+Run 31 is ``make signoff-dosemax FLOW_THREADS=8`` on commit 74c3dbb in run
+30's checkout with a copy of its build folder, every stage kept by its
+digests: release 1.1's database with the derated timing views of release
+1.1.1. Sign-off gave SIGNOFF PASS with 30 checks again, and the project's
+checks passed 13 of 13, the views check and its three bad inputs among
+them, in 22.4 minutes. Its figures are run 30's.

@@ -373,9 +373,12 @@ def main():
                 key = (interface, check)
                 if not all(key in table for table in (routed, ideal, block, nominal, bounds)):
                     continue
+                # With derated views, the second term is c, the clock ports'
+                # drivers, in place of the output hold spread.
                 r, h = bounds[key]
                 if DERATED:
                     if key not in clock_pass:
+                        fail(f"block_{corner}_clock.slack: no slack for {interface} {check}")
                         continue
                     h = abs(block[key] - clock_pass[key])
                 tolerance = r + h + TABLE_ALLOWANCE

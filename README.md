@@ -12,7 +12,8 @@ SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks, for
 
 ![Routed layout](runs/route_layout.png)
 
-Release 1.0 and release 1.1 are signed off (section Release 1.1).
+Release 1.0 and release 1.1 are signed off (section Release 1.1), and
+release 1.1.1 gives release 1.1 derated timing views (section Release 1.1.1).
 One `make signoff` in a clean checkout of commit
 7cbf8eb (flow run 22, `runs/14_release.rst`) built it to GDS, ran
 `signoff run signoff/pec_engine.toml` in both modes and at all three corners,
@@ -81,12 +82,45 @@ the project's checks on the ECO database, which passed 11 of 11
   cells added, 55 removed, 11 resized, 4 release cells moved; port registers
   of `clk` from -28.2 to +29.2 ps of the mean at SS and up to +27.4 ps at FF
   (limit 30 ps). The coverage inputs hold by +9.8 ps at FF, over the ECO's
-  9 ps margin.
+  9 ps margin. Shift mode: setup +559.4 ps at SS, hold +7.2 ps at FF
+  (sign-off, run 30). SLVT share 12.3% (22,987 of 186,599 cells, fill and
+  taps counted, `scripts/check_floorplan.tcl` on run 30's final database;
+  13.8% of the logic cells), against the limit of 32%.
 - Open: the port registers have 0.8 ps of room at SS; the second route stops
   on a pin without access point (DRT-1231) and then routes every net, which
   takes 94 minutes (`runs/15_dosemax_eco.rst`, Section 18). The hand-off
-  views of 1.1 come from `make dosemax-views` (integration notes,
-  Section 12).
+  views of 1.1 were nominal, like release 1.0's; `make
+  dosemax-views-released` writes them again, and release 1.1.1 replaces
+  them.
+
+## Release 1.1.1
+
+Release 1.1.1 is release 1.1 with new timing views, made by commit 74c3dbb
+and recorded in `runs/16_views_derated.rst` (run 31). Only the views and
+their check change: `flow/`, `constraints/`, `rtl/`, `tb/` and the ECO's
+scripts and patches are as in release 1.1, and `make dosemax-views` checks
+first that the eleven ECO databases and the netlist have run 30's SHA-256
+(`eco/dosemax/release_1_1.sha256`). It writes a late and an early Liberty
+view for SS and for FF, which carry the block's own 5% OCV and the latest
+and earliest clock-to-output, and the standalone constraints of each mode
+for each corner (integration notes, Section 12.1). The views check now
+holds the views to the block's sign-off timing: its block pass gave
+sign-off's slack at all 797 (SS) and 794 (FF) port slacks of sta.tsv within
+0.001 ps, every interface was within r + c + 2 ps (r: the reference
+register against the mean, up to 31.1 ps at SS; c: the clock ports'
+drivers), and it failed on release 1.1's views, on a LEF pin off track and
+on a missing Liberty port. `make signoff-dosemax` runs the views, the views
+check and its three bad inputs after sign-off.
+
+Run 31 ran `make signoff-dosemax FLOW_THREADS=8` on commit 74c3dbb in run
+30's checkout with a copy of its build folder, so every stage was kept by
+its digests; a clean checkout was not run on this commit (about 6 hours).
+Open: `cov_ready` meets its budget at the pin by 2.5 ps at SS with the
+derated views, so the ASIC has 566 ps from a top port placed as in the
+check; the views read the inputs r more optimistic than sign-off, which
+counts the budgets from the reference register's late or early arrival; the
+`shift` constraints leave the registers behind clock gates untimed in a
+stock session (integration notes, Section 12.2).
 
 ## Targets
 
@@ -138,8 +172,8 @@ from flow run 22 (`make signoff` from a clean checkout of commit 7cbf8eb,
   reasoned from the reports and was not tried in a run of its own
   (`runs/13_port_registers.rst`).
 - Timing and power through the SRAMs rest on their typical-only views and are
-  estimates. The timing views carry no OCV derates (integration notes,
-  Section 7).
+  estimates. The timing views of releases 1.0 and 1.1 carry no OCV derates
+  (integration notes, Section 7); those of release 1.1.1 do.
 
 ## Test command
 
@@ -153,11 +187,12 @@ the term-loop latency check, the flow through placement, the flow checks
 connections), `signoff run --early` on the placed database and the floorplan
 check. It also applies the release 1.1 patches and runs
 `signoff run signoff/pec_engine_dosemax.toml --only lock,design,bench` on
-them. It ends with a line 'N passed, N failed'. `.ci/run` installs what is
-missing and calls `make ci` with an empty HOME; it took 19 minutes on
-8 threads for the release commit, and 19.5 minutes for commit eb269aa with
-the release 1.1 steps (27 minutes for commit fb806eb, with an ECO route
-running beside it on the same machine).
+them. The bench steps run on 4 threads beside the flow on 8, and the floorplan
+check beside the early sign-off. It ends with a line 'N passed, N failed in
+N s'. `.ci/run` installs what is missing and calls `make ci` with an empty
+HOME. With the steps side by side it took 1,081 s (18.0 minutes) in a clean
+clone with the `scripts/ci.sh` of commit 74c3dbb, against 1,603 s and
+1,498 s at the two landings before it, with the steps one after the other.
 
 `make signoff` builds the design to GDS, ECO included, and then runs
 `scripts/signoff_all.sh`: `signoff run signoff/pec_engine.toml` in every mode
