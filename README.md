@@ -191,7 +191,8 @@ them. The bench steps run on 4 threads beside the flow on 8, and the floorplan
 check beside the early sign-off. It ends with a line 'N passed, N failed in
 N s'. `.ci/run` installs what is missing and calls `make ci` with an empty
 HOME. With the steps side by side it took 1,081 s (18.0 minutes) in a clean
-clone with the `scripts/ci.sh` of commit 74c3dbb, against 1,603 s and
+clone with the `scripts/ci.sh` of commit 74c3dbb, and 1,114 s (18.6 minutes)
+through `.ci/run` in a clean clone of commit ed278e0, against 1,603 s and
 1,498 s at the two landings before it, with the steps one after the other.
 
 `make signoff` builds the design to GDS, ECO included, and then runs
