@@ -44,6 +44,7 @@ coverage:
 
 include flow/flow.mk
 include eco/dosemax.mk
+include base2/base2.mk
 
 # -----------------------------------------------------------------------------
 # Test command (CI)

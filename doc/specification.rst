@@ -1069,3 +1069,100 @@ in a session of its own (``make dosemax-eco``):
    inputs also counted from sign-off's fast-corner reference register, the
    changed nets are routed, and the same repair runs again on the extraction
    of the routed database.
+
+12 Release 1.2: Base with Spare Cells
+=====================================
+
+12.1 Base
+---------
+
+Release 1.2 has exactly the function of release 1.1 (Section 11), with the
+block identifier 0x5045_4302. It is built by the full flow from the patched
+RTL of release 1.1, with the settings of release 1.0, and is not an ECO of
+either database. It fills the slot of releases 1.0 and 1.1: the die, core,
+ports, pin shapes and pin order, the SRAM places and the power grid are
+those of release 1.0. Sign-off holds it to them with a frozen check whose
+start is release 1.0's die, rows, SRAM placements and pins, written from
+release 1.0's final DEF (``make base2-start``) and kept under ``base2/``, so
+that the check needs no release 1.0 build.
+
+The scan architecture of Section 8.4 holds, with the spare flops of
+Section 12.2 on the chains.
+
+12.2 Spare cells
+----------------
+
+The spares are sized for the fixes that a metal-only ECO of this block is
+expected to need: a changed condition or enable (an inverter and a NAND,
+NOR or AND-OR term), a select on a data or status bit (an AND-OR with an
+inverter, since the library has no 2:1 multiplexer), a polarity or parity
+fix (XOR, XNOR), a hold or drive fix (buffers) and one to three register
+stages on ``clk``, or a sticky or qualified status bit on ``pclk``. Such a
+fix takes a few flops and some tens of gates next to the logic that it
+changes, so every unit needs a cluster within a short wire.
+
+Each cluster holds the cells of the following table. All are LVT, the
+flavour of the flops and of the clock tree.
+
+=====================  =====  ==========================================
+Cell                   Count  Use
+=====================  =====  ==========================================
+INVx2, INVx4           3, 1   inversions, select complements
+BUFx2, BUFx4           2, 1   hold delay, drive of a longer wire
+NAND2x1, NAND3x1       3, 1   enable and qualifier terms
+NOR2x1, NOR3x1         3, 1   enable and qualifier terms
+AOI21x1, AOI22x1       2, 2   and-or terms, inverted
+OAI21x1, OAI22x1       2, 2   or-and terms, inverted
+AO22x1                 2      2:1 select with an inverter
+XOR2x1, XNOR2x1        1, 1   polarity and parity
+TIEHIx1                1      a constant 1 for a changed input
+SDFHx1 on ``clk``      3      register stages
+=====================  =====  ==========================================
+
+The four clusters nearest the centroid of the ``pclk`` registers hold two
+more SDFHx1 flops on ``pclk``. The ``pclk`` registers stand at the west edge
+with the APB pins, and spare flops spread over the whole block would
+lengthen the ``pclk`` tree to no use.
+
+The cluster centers lie on a lattice of 40.5 x 27 um over the core, six
+columns by six rows. In each lattice cell the free point nearest its middle
+is taken, searched in rings of 1 um: a point is free where a row passes
+under it and no blockage covers it. This gives one cluster in each of the
+33 lattice cells that hold rows, the channels between the macros included,
+and puts every row site within 33.75 um (half a pitch in x plus half in y)
+of a cluster. A leg of that length costs about 25 ps at the slow corner
+with an x1 driver (the flow's signal wire of 32 ohm and 0.17 fF per um),
+so a spare spliced into a path adds up to two legs, about 50 ps, and the
+BUFx4 spare can drive the longer one.
+
+=============================  ==============  ===========
+Item                           Count           Area (um2)
+=============================  ==============  ===========
+Gates, 28 a cluster            924             101.0
+``clk`` flops, 3 a cluster     99              36.1
+``pclk`` flops, in 4 clusters  8               2.9
+Tie-low cells, 4 a cluster     132             5.8
+Total                          1,163           145.8
+=============================  ==============  ===========
+
+The spares are added after global placement (``base2/spares.tcl``), with
+every input but the flops' clock and scan pins tied low in groups of at
+most 20 on tie cells of their own, and are then legalized, clocked,
+repaired and routed with the rest of the design. Gates and tie cells are
+set dont_touch, so that no repair sizes, moves into a path or removes them.
+The flops are left free, because the clock tree builder will not hang a
+dont_touch flop on a leaf. The flops are clocked from the ungated clock
+root and take their place in the tree like any other sink.
+
+Each spare flop is put into the chain of its clock right after the nearest
+chained flop whose QN drives the next flop's SI, and its SE is taken from
+that flop. No chain end moves, so the port-register paths of Section 8.4
+are unchanged, and the spare flops are tested by the scan patterns like
+the rest. A spare flop used by an ECO keeps its scan pins and its place
+in the chain, and only its D and QN change.
+
+The final database is checked against the list written at insertion: every
+spare must be there with its cell, gates and ties must keep dont_touch and
+every gate input its tie (``make base2-spares``). The list of spares, with
+cell, cluster, place, clock and clock net, is handed off with the views
+(``pec_engine_spares.csv``).

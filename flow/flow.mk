@@ -17,6 +17,7 @@ FLOW_ECO_REPORTS := $(FLOW_WORK)/reports/asap7/pec_engine/eco
 FLOW_FINAL    := $(FLOW_ECO)/6_final.gds
 
 FLOW_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_PLACE_EXTRA ?=
 
 ORFS           = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
@@ -38,7 +39,7 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLO
                    flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/set_rc.tcl
 PLACE_INPUTS     = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) \
                    flow/pins.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
-                   flow/post_place.tcl flow/set_rc.tcl
+                   flow/post_place.tcl flow/set_rc.tcl $(FLOW_PLACE_EXTRA)
 REPORT_INPUTS    = $(FLOW_PLACED) $(FLOW_CONFIG) flow/report_place.tcl flow/set_rc.tcl \
                    constraints/pec_engine_func.sdc constraints/pec_engine_common.sdc
 CTS_INPUTS       = $(FLOW_PLACED) $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) \

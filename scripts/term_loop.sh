@@ -10,7 +10,8 @@ out=${1:-build/term_loop}
 rtl=${RTL_DIR:-rtl}
 mkdir -p "$out"
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+design=${PEC_DESIGN:-design.json}
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 files=${files//rtl\//$rtl/}
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
