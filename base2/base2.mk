@@ -50,7 +50,7 @@ base2-final: dosemax-sources
 # Spare list and picture
 # ==============================================================================
 
-.PHONY: base2-spares
+.PHONY: base2-spares base2-spares-check
 
 base2-spares: base2-final
 	@bash flow/stage.sh $(BASE2_WORK)/stamps/spares $(BASE2_REPORTS)/spares_layout.png \
@@ -59,6 +59,13 @@ base2-spares: base2-final
 	  PEC_SPARES_PLACED=$(abspath $(BASE2_RESULTS)/spares.csv) \
 	  QT_QPA_PLATFORM=offscreen $(BASE2_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath base2/spare_report.tcl) \
 	  RUN_LOG_NAME_STEM=spare_report run
+
+# The same check alone, for its planted faults
+base2-spares-check:
+	env PEC_DB=$(abspath $(BASE2_ECO)/6_final.odb) PEC_REPORTS=$(abspath $(BASE2_WORK))/spares_check \
+	  PEC_SPARES_PLACED=$(abspath $(BASE2_RESULTS)/spares.csv) \
+	  QT_QPA_PLATFORM=offscreen $(BASE2_ORFS) NUM_CORES=2 FLOW_VARIANT=eco RUN_SCRIPT=$(abspath base2/spare_report.tcl) \
+	  RUN_LOG_NAME_STEM=spare_check run
 
 # ==============================================================================
 # Drop-in start

@@ -13,8 +13,9 @@ set core  [$block getCoreArea]
 # One cluster for each cell of a lattice over the core, which puts every row
 # site within half a pitch in x plus half in y of a cluster.
 set pitch_x 40.5
-set pitch_y 27.0
-set reach_limit 34.0
+set pitch_y 13.5
+set reach_limit 27.0
+set center_margin 3.0
 
 #   cell                        count
 set cluster_cells {
@@ -30,7 +31,7 @@ set cluster_cells {
     AOI22x1_ASAP7_75t_L         2
     OAI21x1_ASAP7_75t_L         2
     OAI22x1_ASAP7_75t_L         2
-    AO22x1_ASAP7_75t_L          2
+    AO22x1_ASAP7_75t_L          3
     XOR2x1_ASAP7_75t_L          1
     XNOR2x1_ASAP7_75t_L         1
     TIEHIx1_ASAP7_75t_L         1
@@ -84,6 +85,17 @@ proc free_point {x y} {
   return 0
 }
 
+# A center needs free rows 3 um to each side, so that its cells legalize
+# next to it and not over a macro.
+proc free_center {x y margin} {
+  foreach {dx dy} [list 0 0 -$margin 0 $margin 0 0 -$margin 0 $margin] {
+    if {![free_point [expr {$x + $dx}] [expr {$y + $dy}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Hook scripts run inside a proc, so the queries read the tables as globals.
 set ::spare_row_spans  $row_spans
 set ::spare_row_height $row_height
@@ -96,6 +108,7 @@ set centers {}
 set columns [expr {int([$core dx] / ($pitch_x * $dbu))}]
 set rows    [expr {int([$core dy] / ($pitch_y * $dbu))}]
 set ring    $dbu
+set margin  [expr {round($center_margin * $dbu)}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set middle_x [expr {[$core xMin] + round(($column + 0.5) * $pitch_x * $dbu)}]
@@ -112,7 +125,7 @@ for {set row 0} {$row < $rows} {incr row} {
           }
           set x [expr {$middle_x + $dx}]
           set y [expr {$middle_y + $sign * $dy}]
-          if {[free_point $x $y]} {
+          if {[free_center $x $y $margin]} {
             set found [list r${row}c$column $x $y]
             break
           }
@@ -129,8 +142,8 @@ if {[llength $centers] == 0} {
 }
 
 # Reach: the longest Manhattan distance from a row site to its nearest center,
-# sampled every 2 um along each row.
-set step [expr {2 * $dbu}]
+# sampled every 1 um along each row.
+set step $dbu
 set reach 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -202,7 +215,7 @@ set ties   0
 set kept   {}
 set spare_flops {}
 set listing [open $::env(RESULTS_DIR)/spares.csv w]
-puts $listing "name,cell,cluster,clock"
+puts $listing "name,cell,cluster,clock,center_x,center_y"
 
 proc spare_master {db name} {
   set master [$db findMaster $name]
@@ -243,7 +256,8 @@ foreach center $centers {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set x [expr {$x + [$master getWidth]}]
-    puts $listing "[$inst getName],$cell,$name,[expr {$clock_net eq {} ? {} : [$clock_net getName]}]"
+    puts $listing [format "%s,%s,%s,%s,%.3f,%.3f" [$inst getName] $cell $name \
+      [expr {$clock_net eq {} ? {} : [$clock_net getName]}] [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]]
     if {$clock_net eq ""} {
       lappend kept $inst
     }
@@ -272,7 +286,8 @@ foreach center $centers {
     $tie setLocation [expr {$center_x + $span / 2}] [expr {$center_y - 2 * $height + $group * $height}]
     $tie setPlacementStatus PLACED
     lappend kept $tie
-    puts $listing "[$tie getName],$tie_cell,$name,"
+    puts $listing [format "%s,%s,%s,,%.3f,%.3f" [$tie getName] $tie_cell $name \
+      [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]]
     set net [odb::dbNet_create $block spare_${name}_tie_$group]
     [$tie findITerm L] connect $net
     foreach pin [lrange $inputs $first [expr {$first + $loads_per_tie - 1}]] {
@@ -290,8 +305,9 @@ close $listing
 # ==============================================================================
 
 # Each spare flop goes into the chain of its clock right after the nearest
-# chained flop whose QN feeds a next flop's SI, so that no chain end moves and
+# design flop whose QN feeds a next flop's SI, so that no chain end moves and
 # the spare is tested like the rest. Its SE takes that flop's scan enable.
+# No two spares follow the same flop, so that no chain hops between clusters.
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match "SDFH*" [[$inst getMaster] getName]] || [string match "spare_*" [$inst getName]]} {
@@ -319,6 +335,7 @@ proc next_scan_pin {inst} {
   return [lindex $found 0]
 }
 
+set followed [dict create]
 foreach entry $spare_flops {
   lassign $entry spare clock
   lassign [$spare getLocation] spare_x spare_y
@@ -333,7 +350,7 @@ foreach entry $spare_flops {
     if {$best_distance >= 0 && $distance >= $best_distance} {
       continue
     }
-    if {[next_scan_pin $inst] ne "NULL"} {
+    if {![dict exists $followed [$inst getName]] && [next_scan_pin $inst] ne "NULL"} {
       set best $inst
       set best_distance $distance
     }
@@ -348,7 +365,7 @@ foreach entry $spare_flops {
   $next_pin connect $net
   [$spare findITerm SI] connect [[$best findITerm QN] getNet]
   [$spare findITerm SE] connect [[$best findITerm SE] getNet]
-  lappend chained [list $spare $clock $spare_x $spare_y]
+  dict set followed [$best getName] 1
 }
 
 # Supplies first, since global_connect skips dont_touch cells

@@ -4,13 +4,13 @@
 # =============================================================================
 
 # Every step runs, even after a failure, so one landing shows every result.
-# A step passes only on exit code 0. The flow runs on JOBS threads and the
-# bench steps beside it on BENCH_JOBS, so that together they stay within the
-# machine's cores.
+# A step passes only on exit code 0. The flows of releases 1.0 and 1.2 run
+# side by side on FLOW_JOBS threads each and the bench steps beside them on
+# BENCH_JOBS, so that together they stay within the machine's 15 cores.
 
 cd "$(dirname "$0")/.."
-jobs=${JOBS:-8}
-bench_jobs=${BENCH_JOBS:-4}
+jobs=${FLOW_JOBS:-6}
+bench_jobs=${BENCH_JOBS:-3}
 log_dir=build/ci
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -38,7 +38,6 @@ bench_steps() {
   step signoff-bench   signoff run signoff/pec_engine.toml --only lock,design,bench,mutants,coverage -j "$bench_jobs" --out build/signoff-ci
   step bench-faults    bash tb/faults/run.sh build/bench_faults
   step term-loop       scripts/term_loop.sh build/term_loop
-  step dosemax-sources make --no-print-directory dosemax-sources
   step dosemax-bench   signoff run signoff/pec_engine_dosemax.toml --only lock,design,bench -j "$bench_jobs" --out build/signoff-ci-dosemax
 }
 
@@ -51,9 +50,25 @@ flow_steps() {
   cat "$log_dir/check-floorplan.out"
 }
 
+# Release 1.2 the same way. The patched sources are written once, before
+# anything reads them, since dosemax-sources empties their folder.
+base2_steps() {
+  step base2-place make -o dosemax-sources base2-place FLOW_THREADS="$jobs"
+  step base2-check-floorplan make -o dosemax-sources base2-check-floorplan FLOW_THREADS="$jobs" \
+    > "$log_dir/base2-check-floorplan.out" &
+  step base2-flow-early make -o dosemax-sources base2-flow-early FLOW_THREADS="$jobs"
+  wait
+  cat "$log_dir/base2-check-floorplan.out"
+}
+
+step dosemax-sources make --no-print-directory dosemax-sources
 bench_steps > "$log_dir/bench_steps.out" 2>&1 &
 bench_pid=$!
+base2_steps > "$log_dir/base2_steps.out" 2>&1 &
+base2_pid=$!
 flow_steps
+wait "$base2_pid"
+cat "$log_dir/base2_steps.out"
 wait "$bench_pid"
 cat "$log_dir/bench_steps.out"
 
@@ -62,7 +77,7 @@ passed=0
 failed=0
 failures=()
 for name in model-test signoff-bench bench-faults term-loop dosemax-sources dosemax-bench \
-            place flow-early check-floorplan; do
+            place flow-early check-floorplan base2-place base2-flow-early base2-check-floorplan; do
   if [ "$(cat "$log_dir/$name.status" 2>/dev/null)" = 0 ]; then
     passed=$((passed + 1))
   else

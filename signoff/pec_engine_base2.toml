@@ -152,6 +152,28 @@ build   = "env PEC_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb PEC_S
 command = "make --no-print-directory base2-port-arrival FLOW_THREADS=4"
 says    = "PORT_ARRIVAL FAIL"
 
+# The spare check of the final database, each fault in a copy of it
+[[fault]]
+name    = "spare_input_untied"
+needs   = ["build/base2/results/asap7/pec_engine/eco/6_final.odb", "build/base2/results/asap7/pec_engine/base/spares.csv"]
+build   = "env PEC_SPOIL=untied PEC_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb PEC_SPOILED_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit base2/spoil_spares.tcl"
+command = "make --no-print-directory base2-spares-check"
+says    = "/A is not tied"
+
+[[fault]]
+name    = "spare_deleted"
+needs   = ["build/base2/results/asap7/pec_engine/eco/6_final.odb", "build/base2/results/asap7/pec_engine/base/spares.csv"]
+build   = "env PEC_SPOIL=deleted PEC_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb PEC_SPOILED_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit base2/spoil_spares.tcl"
+command = "make --no-print-directory base2-spares-check"
+says    = "xor2x1_0 is gone"
+
+[[fault]]
+name    = "spare_flop_gated"
+needs   = ["build/base2/results/asap7/pec_engine/eco/6_final.odb", "build/base2/results/asap7/pec_engine/base/spares.csv"]
+build   = "env PEC_SPOIL=gated PEC_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb PEC_SPOILED_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit base2/spoil_spares.tcl"
+command = "make --no-print-directory base2-spares-check"
+says    = "is clocked from ICG"
+
 # The bench's own catches of two status-record faults (design review, C3),
 # planted in the patched copy
 [[fault]]
