@@ -288,7 +288,7 @@ Interface   Views  SS setup           SS hold            FF setup           FF h
 ==========  =====  =================  =================  =================  =================
 cov_in      1.1    67.03 (fail)       54.30 (fail)       36.17 (fail)       31.16 (fail)
 cov_in      1.1.1  33.38              33.47              17.54              17.36
-cov_ready   1.1    13.11              37.04 (fail)       2.67               14.47
+cov_ready   1.1    1.11               37.04 (fail)       2.67               14.47
 cov_ready   1.1.1  -30.54             -31.53             -15.91             -16.80
 dose_out    1.1    8.42               12.31              9.26               8.35
 dose_out    1.1.1  -30.55             -31.56             -15.83             -16.79

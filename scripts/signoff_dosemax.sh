@@ -70,6 +70,7 @@ step views-check        make --no-print-directory dosemax-views-check
 step views-bad-pin      make --no-print-directory dosemax-views-check-bad BAD=pin
 step views-bad-port     make --no-print-directory dosemax-views-check-bad BAD=port
 step views-bad-released make --no-print-directory dosemax-views-check-bad BAD=released
+step views-bad-early    make --no-print-directory dosemax-views-check-bad BAD=early
 
 echo
 echo "$passed passed, $failed failed"

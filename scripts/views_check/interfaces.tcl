@@ -10,8 +10,29 @@ set interfaces {
   dose_ready from {dose_ready}
   apb_in     from {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}
   apb_out    to   {apb_prdata[*] apb_pready apb_pslverr}
-  scan_in    from {scan_in[*]}
-  scan_out   to   {scan_out[*]}
+}
+
+# Chain 31 is clocked by pclk and chains 0 to 30 by clk. Derated views are
+# held row by row to the offset of one clock's reference register, so the
+# pclk chain gets rows of its own there. With both clocks in one group, the
+# top's worst scan_in hold path is on chain 31 and the block's on a clk
+# chain.
+if {[info exists ::env(VIEWS_DERATED)] && $::env(VIEWS_DERATED) eq "1"} {
+  set clk_scan_in  {}
+  set clk_scan_out {}
+  for {set chain 0} {$chain < 31} {incr chain} {
+    lappend clk_scan_in  "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
+  }
+  lappend interfaces \
+    scan_in       from $clk_scan_in \
+    scan_in_pclk  from {scan_in[31]} \
+    scan_out      to   $clk_scan_out \
+    scan_out_pclk to   {scan_out[31]}
+} else {
+  lappend interfaces \
+    scan_in    from {scan_in[*]} \
+    scan_out   to   {scan_out[*]}
 }
 
 # At the top the eight copies share the APB inputs. Every other port has a

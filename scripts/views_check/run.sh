@@ -10,7 +10,7 @@ views=${VIEWS_DIR:-build/views}
 out=${CHECK_DIR:-build/views_check}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 scripts=scripts/views_check
-threads=4
+threads=${VIEWS_CHECK_THREADS:-4}
 memory_kb=$((8 * 1024 * 1024))
 time_limit=900
 
@@ -23,10 +23,15 @@ fail() {
 # standalone SDC for both corners. Derated views hold a late and an early
 # Liberty view and the standalone SDC of each corner, and are checked against
 # sign-off's own timing in SIGNOFF_TIMING (CORNER/sta.tsv).
+# VIEWS_PESSIMISTIC names the list of rows that derated views may read more
+# pessimistic than the allowance (scripts/views_check/pessimistic.tsv), and
+# VIEWS_CHECK_THREADS the threads of each session (4).
 derated=${VIEWS_DERATED:-0}
 if [ "$derated" = 1 ]; then
   signoff_timing=${SIGNOFF_TIMING:-}
   [ -n "$signoff_timing" ] || fail "derated views need SIGNOFF_TIMING"
+  pessimistic=${VIEWS_PESSIMISTIC:-$scripts/pessimistic.tsv}
+  [ -s "$pessimistic" ] || fail "missing $pessimistic"
   view_files="pec_engine_ss_late.lib pec_engine_ss_early.lib pec_engine_ff_late.lib pec_engine_ff_early.lib
               pec_engine_func_ss.sdc pec_engine_func_ff.sdc"
   for corner in SS FF; do
@@ -59,8 +64,8 @@ echo "views: $views"
 # Top netlist
 python3 $scripts/top_netlist.py "$views/pec_engine.lef" "$out/pec_engine_stripes.v" || exit 1
 
-# Each session runs alone, on four threads, under 8 GB of address space and
-# a time limit. Its exit code goes to NAME.status for the summary.
+# Each session runs alone, under 8 GB of address space and a time limit.
+# Its exit code goes to NAME.status for the summary.
 session() {
   local name=$1
   shift
@@ -97,4 +102,4 @@ for corner in ss ff; do
 done
 
 # Verdict
-VIEWS_DERATED=$derated python3 $scripts/summary.py "$out" "$views"
+VIEWS_DERATED=$derated VIEWS_PESSIMISTIC=${pessimistic:-} python3 $scripts/summary.py "$out" "$views"

@@ -9,9 +9,17 @@ import re
 import sys
 from pathlib import Path
 
+DERATED = os.environ.get("VIEWS_DERATED", "0") == "1"
+
 CORNERS = ("ss", "ff")
 CHECKS = ("setup", "hold")
-INTERFACES = ("cov_in", "cov_ready", "dose_out", "dose_ready", "apb_in", "apb_out", "scan_in", "scan_out")
+
+# Derated views give chain 31 (pclk) rows of its own, as interfaces.tcl does
+if DERATED:
+    INTERFACES = ("cov_in", "cov_ready", "dose_out", "dose_ready", "apb_in", "apb_out",
+                  "scan_in", "scan_in_pclk", "scan_out", "scan_out_pclk")
+else:
+    INTERFACES = ("cov_in", "cov_ready", "dose_out", "dose_ready", "apb_in", "apb_out", "scan_in", "scan_out")
 
 # Load interpolation of the views' output tables between 5.76 and 11.52 fF,
 # and the rounding of the reports
@@ -25,11 +33,10 @@ SIGNOFF_MATCH = 1.0
 # the file
 CLOCKS_MATCH = 0.06
 
-# A derated view this much more pessimistic than the block needs its cause
-# in the record
-PESSIMISM_NOTE = 30.0
-
-DERATED = os.environ.get("VIEWS_DERATED", "0") == "1"
+# Rows where derated views may read more pessimistic than the allowance,
+# each with the limit it may reach and its cause
+PESSIMISTIC_LIST = Path(os.environ.get("VIEWS_PESSIMISTIC") or Path(__file__).with_name("pessimistic.tsv"))
+PESSIMISTIC_HEADER = ["corner", "check", "interface", "limit_ps", "cause"]
 
 failures = []
 
@@ -241,7 +248,7 @@ def terms(path, means, corner):
                 continue
             r = abs(reference - means[(corner, clock)])
             h = 0.0
-            if end and check == "hold" and not DERATED:
+            if end and check == "hold":
                 latest = re.search(rf"^{re.escape(end.group(1))} \(output\)\s+-?\d+\.\d+\s+(-?\d+\.\d+)\s+-?\d+\.\d+ \((?:MET|VIOLATED)\)$",
                                    "\n".join(parts.get((interface, "latest"), [])), re.M)
                 if not latest or not arrival:
@@ -321,6 +328,201 @@ def worst(out, corner, tied):
 
 
 # -----------------------------------------------------------------------------
+# Derated views
+# -----------------------------------------------------------------------------
+
+def port_clocks(path):
+    """Row clock of each worst path: the clock of its input or output port,
+    with the top's port clocks (clk_ports, pclk_ports) under their own clock."""
+    parts = sections(path)
+    result = {}
+    for interface in INTERFACES:
+        for check in CHECKS:
+            text = "\n".join(parts.get((interface, check), []))
+            start = re.search(r"^Startpoint: \S+ \(input port clocked by (\w+)\)$", text, re.M)
+            end = re.search(r"^Endpoint: \S+ \(output port clocked by (\w+)\)$", text, re.M)
+            if bool(start) == bool(end):
+                fail(f"{path.name}: no port path of {interface} {check}")
+                continue
+            clock = (start or end).group(1)
+            result[(interface, check)] = ("input" if start else "output", re.sub(r"_ports$", "", clock))
+    return result
+
+
+def offsets(path, means, corner):
+    """Expected views error of each row, from the clock pass's worst path.
+
+    Sign-off launches the inputs and captures the outputs at the reference
+    register, the top at the mean. A reference later than the mean costs the
+    block setup slack on its inputs and hold slack on its outputs, and adds
+    as much on the other two checks. Its late arrival (setup) lies above the
+    mean and its early arrival (hold) below, so inputs expect +r and outputs
+    -r."""
+    parts = sections(path)
+    clocks = port_clocks(path)
+    result = {}
+    for key, (side, clock) in clocks.items():
+        delays = network_delays(parts[key])
+        if len(delays) != 2:
+            fail(f"{path.name}: unparsed path of {key[0]} {key[1]}")
+            continue
+        if (corner, clock) not in means:
+            fail(f"no mean insertion delay of {clock} at {corner}")
+            continue
+        offset = (delays[0] if side == "input" else delays[1]) - means[(corner, clock)]
+        expected = offset if (side == "input") == (key[1] == "setup") else -offset
+        result[key] = (expected, clock)
+    return result
+
+
+def pessimistic_list():
+    listed = {}
+    if not PESSIMISTIC_LIST.is_file():
+        fail(f"missing {PESSIMISTIC_LIST}")
+        return listed
+    header = None
+    for line in PESSIMISTIC_LIST.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if header is None:
+            header = fields
+            if header != PESSIMISTIC_HEADER:
+                fail(f"{PESSIMISTIC_LIST.name}: header '{line}', expected '{chr(9).join(PESSIMISTIC_HEADER)}'")
+            continue
+        try:
+            corner, check, interface, limit, cause = fields
+            limit = float(limit)
+        except ValueError:
+            fail(f"{PESSIMISTIC_LIST.name}: unparsed line '{line}'")
+            continue
+        if corner not in CORNERS or check not in CHECKS or interface not in INTERFACES or limit <= 0 or not cause:
+            fail(f"{PESSIMISTIC_LIST.name}: unparsed line '{line}'")
+        elif (corner, interface, check) in listed:
+            fail(f"{PESSIMISTIC_LIST.name}: {corner} {check} {interface} listed twice")
+        else:
+            listed[(corner, interface, check)] = (limit, cause)
+    if header is None:
+        fail(f"{PESSIMISTIC_LIST.name}: no header line")
+    return listed
+
+
+def derated_table(out, means, tied):
+    """Signed rule: residual = (ideal - block) - expected within c + 2 ps,
+    pessimistic beyond that only on a listed row."""
+    print("  Slack in ps: top (routed top), ideal (top, ideal wires, driven inputs), block (flat, sign-off's")
+    print("  constraints, derates and drivers); expected: the reference register's offset from the mean,")
+    print("  + on inputs and - on outputs; residual = ideal - block - expected (+: views optimistic);")
+    print("  allowance = c + 2 (c: the clock ports' drivers); a pessimistic row beyond it must be listed")
+    print(f"  in {PESSIMISTIC_LIST.name} with its limit and cause")
+    print()
+    print(f"  {'corner':6} {'check':5} {'interface':13} {'clock':5} {'top':>9} {'ideal':>9} {'block':>9} "
+          f"{'expected':>8} {'residual':>8} {'allowance':>9}  verdict")
+    listed = pessimistic_list()
+    notes = []
+    matches = []
+    for corner in CORNERS:
+        routed = slacks(out / f"top_{corner}_routed.slack", "routed", corner)
+        ideal = slacks(out / f"top_{corner}_ideal.slack", "ideal", corner)
+        block = slacks(out / f"block_{corner}_block.slack", "block", corner)
+        clock_pass = slacks(out / f"block_{corner}_clock.slack", "clock", corner)
+        matches += block_figures(out, corner, means)
+        expectations = offsets(out / f"block_{corner}_clock.paths", means, corner) if means else {}
+        top_clocks = port_clocks(out / f"top_{corner}_ideal.paths")
+        block_clocks = port_clocks(out / f"block_{corner}_block.paths")
+        for check in CHECKS:
+            for interface in INTERFACES:
+                key = (interface, check)
+                row = f"{corner} {interface} {check}"
+                if not all(key in table for table in (routed, ideal, block, clock_pass, expectations,
+                                                      top_clocks, block_clocks)):
+                    continue
+
+                expected, clock = expectations[key]
+                allowance = abs(block[key] - clock_pass[key]) + TABLE_ALLOWANCE
+                residual = ideal[key] - block[key] - expected
+                against = f"against the expected {expected:+.2f} ps, allowance {allowance:.2f} ps"
+                verdict = "pass"
+
+                # A row holds one clock's offset, so the top, the block and
+                # the clock pass must be read on paths of that clock.
+                if top_clocks[key][1] != clock or block_clocks[key][1] != clock:
+                    verdict = "FAIL clocks"
+                    fail(f"{row}: worst paths on different clocks, top {top_clocks[key][1]}, "
+                         f"block {block_clocks[key][1]}, clock pass {clock}")
+                elif residual > allowance:
+                    verdict = "FAIL optimistic"
+                    fail(f"{row}: views optimistic by {residual:.2f} ps {against}")
+                elif residual < -allowance and (corner, interface, check) not in listed:
+                    verdict = "FAIL pessimistic"
+                    fail(f"{row}: views pessimistic by {-residual:.2f} ps {against}, "
+                         f"and the row is not in {PESSIMISTIC_LIST.name}")
+                elif residual < -allowance:
+                    limit, cause = listed[(corner, interface, check)]
+                    if -residual > limit:
+                        verdict = "FAIL pessimistic"
+                        fail(f"{row}: views pessimistic by {-residual:.2f} ps {against}, "
+                             f"over the listed {limit:.2f} ps")
+                    else:
+                        verdict = f"listed, limit {limit:.2f}"
+                        notes.append(f"listed {row}: pessimistic by {-residual:.2f} ps, limit {limit:.2f} ps. {cause}")
+                elif (corner, interface, check) in listed:
+                    notes.append(f"note   {row} is listed in {PESSIMISTIC_LIST.name} and within its allowance")
+                if routed[key] < 0:
+                    verdict += ", FAIL top slack"
+                    fail(f"{row}: top slack {routed[key]:.2f} ps")
+                print(f"  {corner:6} {check:5} {interface:13} {clock:5} {routed[key]:9.2f} {ideal[key]:9.2f} "
+                      f"{block[key]:9.2f} {expected:+8.2f} {residual:+8.2f} {allowance:9.2f}  {verdict}")
+        figures = worst(out, corner, tied)
+        if figures:
+            print(f"  {corner:6} worst top slack of every path: setup {figures[0]:.2f} ps, hold {figures[1]:.2f} ps; "
+                  f"untimed: {figures[2]['reset']} reset pins, {figures[2]['tied']} outputs tied in the netlist")
+    return notes + matches
+
+
+# -----------------------------------------------------------------------------
+# Nominal views
+# -----------------------------------------------------------------------------
+
+def nominal_table(out, means, tied):
+    """Rule of the nominal views: |ideal - nominal| within r + h + 2 ps."""
+    print("  Slack in ps: top (routed top), block (flat, own constraints), diff = top - block;")
+    print("  ideal (top, ideal wires and edges), nominal (flat, no derates or drivers),")
+    print("  views = ideal - nominal, tol = r + h + 2 (r: reference clock to mean, h: output hold spread)")
+    print()
+    print(f"  {'corner':6} {'check':5} {'interface':10} {'top':>9} {'block':>9} {'diff':>9}   "
+          f"{'ideal':>9} {'nominal':>9} {'views':>8} {'tol':>6}")
+    for corner in CORNERS:
+        routed = slacks(out / f"top_{corner}_routed.slack", "routed", corner)
+        ideal = slacks(out / f"top_{corner}_ideal.slack", "ideal", corner)
+        block = slacks(out / f"block_{corner}_block.slack", "block", corner)
+        nominal = slacks(out / f"block_{corner}_nominal.slack", "nominal", corner)
+        bounds = terms(out / f"block_{corner}_nominal.paths", means, corner) if means else {}
+        for check in CHECKS:
+            for interface in INTERFACES:
+                key = (interface, check)
+                if not all(key in table for table in (routed, ideal, block, nominal, bounds)):
+                    continue
+                r, h = bounds[key]
+                tolerance = r + h + TABLE_ALLOWANCE
+                views_error = ideal[key] - nominal[key]
+                mark = ""
+                if abs(views_error) > tolerance:
+                    mark = "  FAIL views"
+                    fail(f"{corner} {interface} {check}: views differ by {views_error:.2f} ps, tolerance {tolerance:.2f} ps")
+                if routed[key] < 0:
+                    mark += "  FAIL top slack"
+                    fail(f"{corner} {interface} {check}: top slack {routed[key]:.2f} ps")
+                print(f"  {corner:6} {check:5} {interface:10} {routed[key]:9.2f} {block[key]:9.2f} "
+                      f"{routed[key] - block[key]:9.2f}   {ideal[key]:9.2f} {nominal[key]:9.2f} "
+                      f"{views_error:8.2f} {tolerance:6.2f}{mark}")
+        figures = worst(out, corner, tied)
+        if figures:
+            print(f"  {corner:6} worst top slack of every path: setup {figures[0]:.2f} ps, hold {figures[1]:.2f} ps; "
+                  f"untimed: {figures[2]['reset']} reset pins, {figures[2]['tied']} outputs tied in the netlist")
+
+
+# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
@@ -340,69 +542,10 @@ def main():
 
     print()
     if DERATED:
-        print("  Slack in ps: top (routed top), block (flat, sign-off's constraints, derates and drivers),")
-        print("  diff = top - block; ideal (top, ideal wires, driven inputs), views = ideal - block,")
-        print("  tol = r + c + 2 (r: reference clock to mean, c: the clock ports' drivers)")
-        reference = "block"
+        for line in derated_table(out, means, tied):
+            print(f"  {line}")
     else:
-        print("  Slack in ps: top (routed top), block (flat, own constraints), diff = top - block;")
-        print("  ideal (top, ideal wires and edges), nominal (flat, no derates or drivers),")
-        print("  views = ideal - nominal, tol = r + h + 2 (r: reference clock to mean, h: output hold spread)")
-        reference = "nominal"
-    print()
-    header = f"  {'corner':6} {'check':5} {'interface':10} {'top':>9} {'block':>9} {'diff':>9}   " \
-             f"{'ideal':>9} {reference:>9} {'views':>8} {'tol':>6}"
-    if DERATED:
-        header += f" {'r':>6} {'c':>6}"
-    print(header)
-    matches = []
-    for corner in CORNERS:
-        routed = slacks(out / f"top_{corner}_routed.slack", "routed", corner)
-        ideal = slacks(out / f"top_{corner}_ideal.slack", "ideal", corner)
-        block = slacks(out / f"block_{corner}_block.slack", "block", corner)
-        if DERATED:
-            nominal = block
-            clock_pass = slacks(out / f"block_{corner}_clock.slack", "clock", corner)
-            matches += block_figures(out, corner, means)
-            bounds = terms(out / f"block_{corner}_clock.paths", means, corner) if means else {}
-        else:
-            nominal = slacks(out / f"block_{corner}_nominal.slack", "nominal", corner)
-            bounds = terms(out / f"block_{corner}_nominal.paths", means, corner) if means else {}
-        for check in CHECKS:
-            for interface in INTERFACES:
-                key = (interface, check)
-                if not all(key in table for table in (routed, ideal, block, nominal, bounds)):
-                    continue
-                # With derated views, the second term is c, the clock ports'
-                # drivers, in place of the output hold spread.
-                r, h = bounds[key]
-                if DERATED:
-                    if key not in clock_pass:
-                        fail(f"block_{corner}_clock.slack: no slack for {interface} {check}")
-                        continue
-                    h = abs(block[key] - clock_pass[key])
-                tolerance = r + h + TABLE_ALLOWANCE
-                views_error = ideal[key] - nominal[key]
-                mark = ""
-                if abs(views_error) > tolerance:
-                    mark = "  FAIL views"
-                    fail(f"{corner} {interface} {check}: views differ by {views_error:.2f} ps, tolerance {tolerance:.2f} ps")
-                elif DERATED and views_error < -PESSIMISM_NOTE:
-                    mark = "  pessimistic"
-                if routed[key] < 0:
-                    mark += "  FAIL top slack"
-                    fail(f"{corner} {interface} {check}: top slack {routed[key]:.2f} ps")
-                terms_text = f" {r:6.2f} {h:6.2f}" if DERATED else ""
-                print(f"  {corner:6} {check:5} {interface:10} {routed[key]:9.2f} {block[key]:9.2f} "
-                      f"{routed[key] - block[key]:9.2f}   {ideal[key]:9.2f} {nominal[key]:9.2f} "
-                      f"{views_error:8.2f} {tolerance:6.2f}{terms_text}{mark}")
-        figures = worst(out, corner, tied)
-        if figures:
-            print(f"  {corner:6} worst top slack of every path: setup {figures[0]:.2f} ps, hold {figures[1]:.2f} ps; "
-                  f"untimed: {figures[2]['reset']} reset pins, {figures[2]['tied']} outputs tied in the netlist")
-
-    for line in matches:
-        print(f"  {line}")
+        nominal_table(out, means, tied)
 
     print()
     total = sum(seconds for _, seconds, _ in runs)
