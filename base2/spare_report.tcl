@@ -85,11 +85,11 @@ while {[gets $planned line] >= 0} {
       }
       set net [$pin getNet]
       if {[$mterm getIoType] eq "INPUT"} {
-        if {$net eq "NULL" || ![string match "spare_${cluster}_tie_*" [$net getName]]} {
+        if {$net eq "NULL" || ![string match "spare_${cluster}_low_*" [$net getName]]} {
           lappend errors "$name/[$mterm getName] is not tied"
         }
       } elseif {[string match "TIELO*" $cell]} {
-        if {$net eq "NULL" || [$net getName] ne $name} {
+        if {$net eq "NULL" || [$net getName] ne [string map {_tie_ _low_} $name]} {
           lappend errors "$name drives no tie net of its own"
         }
       } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -111,7 +111,7 @@ while {[gets $planned line] >= 0} {
       }
     }
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL" || ![string match "spare_${cluster}_tie_*" [$net getName]]} {
+    if {$net eq "NULL" || ![string match "spare_${cluster}_low_*" [$net getName]]} {
       lappend errors "$name/D is not tied"
     }
     foreach pin_name {SI SE} {

@@ -288,7 +288,9 @@ foreach center $centers {
     lappend kept $tie
     puts $listing [format "%s,%s,%s,,%.3f,%.3f" [$tie getName] $tie_cell $name \
       [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]]
-    set net [odb::dbNet_create $block spare_${name}_tie_$group]
+    # The net must not share the tie cell's name: a Verilog netlist or a SPEF
+    # that holds both cannot be read (gate-level simulation, first release run).
+    set net [odb::dbNet_create $block spare_${name}_low_$group]
     [$tie findITerm L] connect $net
     foreach pin [lrange $inputs $first [expr {$first + $loads_per_tie - 1}]] {
       $pin connect $net

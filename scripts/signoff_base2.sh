@@ -11,7 +11,7 @@
 
 cd "$(dirname "$0")/.."
 jobs=${JOBS:-8}
-results=build/base2/results/asap7/pec_engine/eco
+results=build/base2/results/asap7/pec_engine/eco2
 log_dir=build/signoff-own-base2
 mkdir -p "$log_dir"
 
@@ -48,7 +48,7 @@ echo "=== signoff: signoff run signoff/pec_engine_base2.toml -j $jobs ${record[*
 signoff run signoff/pec_engine_base2.toml -j "$jobs" "${record[@]}" > "$log_dir/signoff.log" 2>&1 &
 signoff_pid=$!
 
-step term-loop       env PEC_DESIGN=base2/base2.json RTL_DIR=build/dosemax/src/rtl scripts/term_loop.sh build/term_loop_base2
+step term-loop       env PEC_DESIGN=base2/base2.json scripts/term_loop.sh build/term_loop_base2
 step bench-faults    make --no-print-directory base2-bench-faults
 step check-floorplan make --no-print-directory base2-check-floorplan FLOW_THREADS="$jobs"
 step scan-shift      make --no-print-directory base2-scan-shift
