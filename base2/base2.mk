@@ -7,9 +7,8 @@
 BASE2_WORK     := build/base2
 BASE2_CONFIG   := base2/config.mk
 BASE2_RESULTS  := $(BASE2_WORK)/results/asap7/pec_engine/base
-BASE2_ECO1     := $(BASE2_WORK)/results/asap7/pec_engine/eco
-BASE2_ECO      := $(BASE2_WORK)/results/asap7/pec_engine/eco2
-BASE2_REPORTS  := $(BASE2_WORK)/reports/asap7/pec_engine/eco2
+BASE2_ECO      := $(BASE2_WORK)/results/asap7/pec_engine/eco
+BASE2_REPORTS  := $(BASE2_WORK)/reports/asap7/pec_engine/eco
 BASE2_SPARES   := base2/spares.tcl base2/post_global_place.tcl
 
 BASE2_FLOW      = $(MAKE) --no-print-directory FLOW_WORK=$(BASE2_WORK) FLOW_CONFIG=$(BASE2_CONFIG) \
@@ -20,7 +19,7 @@ BASE2_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                   FLOW_HOME=$(FLOW_HOME) \
                   NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: base2-synth base2-floorplan base2-place base2-cts base2-route base2-eco base2-eco2 base2-final
+.PHONY: base2-synth base2-floorplan base2-place base2-cts base2-route base2-eco base2-final
 
 # ==============================================================================
 # Stages
@@ -44,30 +43,8 @@ base2-route: dosemax-sources
 base2-eco: dosemax-sources
 	$(BASE2_FLOW) eco
 
-# A second round of the ECO stage on the first round's routed database. The
-# first round of the first release run left 48 port registers up to +38.6 ps
-# from the mean at SS, against its own estimate of +31.5 ps, because the
-# registers that it moved loaded their new leaves. The second round measures
-# them on a fresh extraction and moves them again.
-BASE2_ECO_INPUTS = $(BASE2_ECO1)/5_route.odb $(BASE2_CONFIG) $(FLOW_CONFIG) flow/eco.sh flow/eco.tcl \
-                   flow/eco_ports.tcl flow/eco_route.tcl flow/extract_spef.tcl flow/set_rc.tcl flow/pec_engine_flow.sdc \
-                   constraints/pec_engine_func.sdc constraints/pec_engine_common.sdc
-
-base2-eco2: base2-eco
-	@bash flow/stage.sh $(BASE2_WORK)/stamps/eco2 $(BASE2_ECO)/5_route.odb $(BASE2_ECO_INPUTS) -- \
-	  env PEC_FLOW=$(abspath flow) PEC_ECO_IN=$(abspath $(BASE2_ECO1)/5_route.odb) PEC_ECO_OUT=$(abspath $(BASE2_ECO)) \
-	  PEC_ECO_LOGS=$(abspath $(BASE2_WORK))/logs/asap7/pec_engine/eco2 \
-	  bash flow/eco.sh $(BASE2_ORFS) FLOW_VARIANT=eco2
-
-base2-final: base2-eco2
-	@bash flow/stage.sh $(BASE2_WORK)/stamps/final2 $(BASE2_ECO)/6_final.gds \
-	  $(BASE2_ECO)/5_route.odb $(BASE2_ECO)/5_route.sdc $(BASE2_CONFIG) $(FLOW_CONFIG) flow/set_rc.tcl -- \
-	  $(BASE2_ORFS) FLOW_VARIANT=eco2 do-final do-gds
-	@bash flow/stage.sh $(BASE2_WORK)/stamps/final2-report $(BASE2_REPORTS)/route_layout_small.png \
-	  $(BASE2_ECO)/6_final.odb flow/report_route.tcl -- \
-	  env PEC_DB=$(abspath $(BASE2_ECO)/6_final.odb) PEC_REPORTS=$(abspath $(BASE2_REPORTS)) \
-	  QT_QPA_PLATFORM=offscreen $(BASE2_ORFS) FLOW_VARIANT=eco2 RUN_SCRIPT=$(abspath flow/report_route.tcl) \
-	  RUN_LOG_NAME_STEM=route_report run
+base2-final: dosemax-sources
+	$(BASE2_FLOW) final
 
 # ==============================================================================
 # Spare list and picture
@@ -80,14 +57,14 @@ base2-spares: base2-final
 	  $(BASE2_ECO)/6_final.odb $(BASE2_RESULTS)/spares.csv base2/spare_report.tcl -- \
 	  env PEC_DB=$(abspath $(BASE2_ECO)/6_final.odb) PEC_REPORTS=$(abspath $(BASE2_REPORTS)) \
 	  PEC_SPARES_PLACED=$(abspath $(BASE2_RESULTS)/spares.csv) \
-	  QT_QPA_PLATFORM=offscreen $(BASE2_ORFS) FLOW_VARIANT=eco2 RUN_SCRIPT=$(abspath base2/spare_report.tcl) \
+	  QT_QPA_PLATFORM=offscreen $(BASE2_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath base2/spare_report.tcl) \
 	  RUN_LOG_NAME_STEM=spare_report run
 
 # The same check alone, for its planted faults
 base2-spares-check:
 	env PEC_DB=$(abspath $(BASE2_ECO)/6_final.odb) PEC_REPORTS=$(abspath $(BASE2_WORK))/spares_check \
 	  PEC_SPARES_PLACED=$(abspath $(BASE2_RESULTS)/spares.csv) \
-	  QT_QPA_PLATFORM=offscreen $(BASE2_ORFS) NUM_CORES=2 FLOW_VARIANT=eco2 RUN_SCRIPT=$(abspath base2/spare_report.tcl) \
+	  QT_QPA_PLATFORM=offscreen $(BASE2_ORFS) NUM_CORES=2 FLOW_VARIANT=eco RUN_SCRIPT=$(abspath base2/spare_report.tcl) \
 	  RUN_LOG_NAME_STEM=spare_check run
 
 # ==============================================================================
@@ -117,7 +94,7 @@ BASE2_RELEASED   := build/views_base2_released
 base2-views: base2-spares
 	env PEC_BASE2_RESULTS=$(BASE2_ECO) PEC_BASE2_SPARES=$(BASE2_REPORTS)/pec_engine_spares.csv \
 	  PEC_VIEWS=$(abspath $(BASE2_VIEWS)) PEC_VIEWS_WORK=$(abspath $(BASE2_VIEWS_WORK)) \
-	  bash base2/views.sh $(BASE2_ORFS) FLOW_VARIANT=eco2
+	  bash base2/views.sh $(BASE2_ORFS) FLOW_VARIANT=eco
 
 base2-views-check:
 	VIEWS_DERATED=1 VIEWS_DIR=$(BASE2_VIEWS) CHECK_DIR=build/views_check_base2 SIGNOFF_TIMING=$(BASE2_TIMING) \
@@ -130,7 +107,7 @@ base2-views-released: base2-final
 	@mkdir -p $(BASE2_RELEASED)
 	@for corner in slow fast; do \
 	  env PEC_VIEWS=$(abspath $(BASE2_RELEASED)) \
-	    $(BASE2_ORFS) FLOW_VARIANT=eco2 NUM_CORES=2 CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) \
+	    $(BASE2_ORFS) FLOW_VARIANT=eco NUM_CORES=2 CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) \
 	    RUN_LOG_NAME_STEM=views_released_$$corner run > $(BASE2_RELEASED)/$$corner.log 2>&1 & \
 	done; wait
 	@grep -q 'FLW-0972' $(BASE2_RELEASED)/slow.log && grep -q 'FLW-0972' $(BASE2_RELEASED)/fast.log \
@@ -157,7 +134,7 @@ base2-flow-early: dosemax-sources
 
 base2-port-arrival:
 	bash scripts/port_arrival/run.sh $(BASE2_ECO)/6_final.odb $(BASE2_ECO)/6_final.spef build/port_arrival_base2 \
-	  $(BASE2_ORFS) FLOW_VARIANT=eco2
+	  $(BASE2_ORFS) FLOW_VARIANT=eco
 
 base2-scan-shift:
 	env PEC_DB=$(BASE2_ECO)/6_final.odb bash scripts/scan_shift/run.sh build/scanx/shift_base2

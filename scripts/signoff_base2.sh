@@ -11,7 +11,7 @@
 
 cd "$(dirname "$0")/.."
 jobs=${JOBS:-8}
-results=build/base2/results/asap7/pec_engine/eco2
+results=build/base2/results/asap7/pec_engine/eco
 log_dir=build/signoff-own-base2
 mkdir -p "$log_dir"
 

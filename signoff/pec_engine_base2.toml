@@ -8,8 +8,8 @@ design  = "base2/base2.json"
 
 [files]
 synth = "build/base2/results/asap7/pec_engine/base/1_2_yosys.v"
-odb   = "build/base2/results/asap7/pec_engine/eco2/6_final.odb"
-gds   = "build/base2/results/asap7/pec_engine/eco2/6_final.gds"
+odb   = "build/base2/results/asap7/pec_engine/eco/6_final.odb"
+gds   = "build/base2/results/asap7/pec_engine/eco/6_final.gds"
 
 # ==============================================================================
 # Drop-in
@@ -147,30 +147,30 @@ max    = 1895
 # The register of dose_valid hung on the clk port's net, ahead of the tree
 [[fault]]
 name    = "port_register_early"
-needs   = ["build/base2/results/asap7/pec_engine/eco2/6_final.odb", "build/base2/results/asap7/pec_engine/eco2/6_final.spef"]
-build   = "env PEC_DB=build/base2/results/asap7/pec_engine/eco2/6_final.odb PEC_SPOILED_DB=build/base2/results/asap7/pec_engine/eco2/6_final.odb openroad -no_init -no_splash -threads 2 -exit scripts/port_arrival/spoil.tcl"
+needs   = ["build/base2/results/asap7/pec_engine/eco/6_final.odb", "build/base2/results/asap7/pec_engine/eco/6_final.spef"]
+build   = "env PEC_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb PEC_SPOILED_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit scripts/port_arrival/spoil.tcl"
 command = "make --no-print-directory base2-port-arrival FLOW_THREADS=4"
 says    = "PORT_ARRIVAL FAIL"
 
 # The spare check of the final database, each fault in a copy of it
 [[fault]]
 name    = "spare_input_untied"
-needs   = ["build/base2/results/asap7/pec_engine/eco2/6_final.odb", "build/base2/results/asap7/pec_engine/base/spares.csv"]
-build   = "env PEC_SPOIL=untied PEC_DB=build/base2/results/asap7/pec_engine/eco2/6_final.odb PEC_SPOILED_DB=build/base2/results/asap7/pec_engine/eco2/6_final.odb openroad -no_init -no_splash -threads 2 -exit base2/spoil_spares.tcl"
+needs   = ["build/base2/results/asap7/pec_engine/eco/6_final.odb", "build/base2/results/asap7/pec_engine/base/spares.csv"]
+build   = "env PEC_SPOIL=untied PEC_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb PEC_SPOILED_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit base2/spoil_spares.tcl"
 command = "make --no-print-directory base2-spares-check"
 says    = "/A is not tied"
 
 [[fault]]
 name    = "spare_deleted"
-needs   = ["build/base2/results/asap7/pec_engine/eco2/6_final.odb", "build/base2/results/asap7/pec_engine/base/spares.csv"]
-build   = "env PEC_SPOIL=deleted PEC_DB=build/base2/results/asap7/pec_engine/eco2/6_final.odb PEC_SPOILED_DB=build/base2/results/asap7/pec_engine/eco2/6_final.odb openroad -no_init -no_splash -threads 2 -exit base2/spoil_spares.tcl"
+needs   = ["build/base2/results/asap7/pec_engine/eco/6_final.odb", "build/base2/results/asap7/pec_engine/base/spares.csv"]
+build   = "env PEC_SPOIL=deleted PEC_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb PEC_SPOILED_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit base2/spoil_spares.tcl"
 command = "make --no-print-directory base2-spares-check"
 says    = "xor2x1_0 is gone"
 
 [[fault]]
 name    = "spare_flop_gated"
-needs   = ["build/base2/results/asap7/pec_engine/eco2/6_final.odb", "build/base2/results/asap7/pec_engine/base/spares.csv"]
-build   = "env PEC_SPOIL=gated PEC_DB=build/base2/results/asap7/pec_engine/eco2/6_final.odb PEC_SPOILED_DB=build/base2/results/asap7/pec_engine/eco2/6_final.odb openroad -no_init -no_splash -threads 2 -exit base2/spoil_spares.tcl"
+needs   = ["build/base2/results/asap7/pec_engine/eco/6_final.odb", "build/base2/results/asap7/pec_engine/base/spares.csv"]
+build   = "env PEC_SPOIL=gated PEC_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb PEC_SPOILED_DB=build/base2/results/asap7/pec_engine/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit base2/spoil_spares.tcl"
 command = "make --no-print-directory base2-spares-check"
 says    = "is clocked from ICG"
 
