@@ -20,11 +20,17 @@ switch $kind {
     # One NAND2 input off its tie, left open
     set inst [first_spare $block "spare_*_nand2x1_0"]
     $inst setDoNotTouch 0
+    [[$inst findITerm A] getNet] setDoNotTouch 0
     [$inst findITerm A] disconnect
   }
   deleted {
     set inst [first_spare $block "spare_*_xor2x1_0"]
     $inst setDoNotTouch 0
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL"} {
+        [$pin getNet] setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $inst
   }
   gated {

@@ -276,3 +276,77 @@ the mean at FF, and one new leaf spread 18 flops over 40 um (73 ps of
 clock-pin slew at TT). From run 29 the new flops have a tree of their own,
 cut on their legal places, which takes one pin on one release net
 (specification, Section 11.5, step 3). The covering checks are the same.
+
+5 Review of the release 1.2 spare plan
+======================================
+
+The spare plan of release 1.2 (pec_engine Design Specification, Section
+12.2) was reviewed by an engineer with no part in it, against the
+specification, the insertion and check scripts and the first placement with
+spares, before the release run. The review recomputed the count and area,
+reran the cluster search on release 1.0's placement, timed one spare leg at
+the slow corner and read release 1.1's slack distribution. It found the
+count and area arithmetic, the coverage of the SRAM interfaces, the keeping
+of the spares by dont_touch, the chain lengths and the leakage sound. Its
+findings are listed in the following table. The plan as first reviewed had
+33 clusters on a lattice of 40.5 x 27 um.
+
++-----+-----------------+----------------------------+----------+----------------------------+----------------------------+
+| #   | Finding         | Failing case               | Severity | Fix                        | Covered by                 |
++=====+=================+============================+==========+============================+============================+
+| S1  | Wire cost       | The plan gave 25 ps for a  | serious  | The lattice pitch in y is  | the reach check at         |
+|     | understated     | leg of 33.75 um. Timed, an |          | halved to 13.5 um, which   | insertion and on the       |
+|     |                 | x1 spare took 30 to 37 ps, |          | brings every row site      | final database, and        |
+|     |                 | so a splice at full reach  |          | within 27 um of a cluster  | ``base2/spare_trials.sh``  |
+|     |                 | cost 90 to 100 ps, and 481 |          | (66 clusters). Section     | (wire and splice           |
+|     |                 | ``clk`` endpoints of       |          | 12.3 gives the measured    | trials)                    |
+|     |                 | release 1.1 have less than |          | cost.                      |                            |
+|     |                 | 100 ps of setup slack.     |          |                            |                            |
++-----+-----------------+----------------------------+----------+----------------------------+----------------------------+
+| S2  | No usable spare | 85% of the ``clk`` flops   | serious  | One AO22 hold select for   | held-flop trial of         |
+|     | flop for the    | stand behind unit clock    |          | each spare flop (three a   | ``base2/spare_trials.sh``  |
+|     | gated units     | gates. A spare flop on the |          | cluster), with the gate's  |                            |
+|     |                 | ungated root loads on      |          | enable as its select.      |                            |
+|     |                 | every edge, and a cluster  |          | No spare clock gate        |                            |
+|     |                 | had two AO22 for three     |          | (Section 12.2).            |                            |
+|     |                 | flops.                     |          |                            |                            |
++-----+-----------------+----------------------------+----------+----------------------------+----------------------------+
+| S3  | Final spare     | The check did not trace    | serious  | The check traces each      | three planted faults of    |
+|     | check partial   | the flops' clocks, D ties, |          | flop's clock to its port,  | the sign-off               |
+|     | and never seen  | gate outputs, tie drivers  |          | and checks D ties, gate    | (``spare_input_untied``,   |
+|     | to fail         | or distances, and had no   |          | outputs, tie drivers,      | ``spare_deleted``,         |
+|     |                 | bad input.                 |          | distance and reach as      | ``spare_flop_gated``)      |
+|     |                 |                            |          | placed.                    |                            |
++-----+-----------------+----------------------------+----------+----------------------------+----------------------------+
+| S4  | Grid follows    | Three corner clusters were | minor    | Kept, and stated in        | none                       |
+|     | rows, not logic | nearest to 41 to 220 logic |          | Section 12.2: the lattice  |                            |
+|     |                 | cells, against about 3,700 |          | covers every row.          |                            |
+|     |                 | for the middle ones.       |          |                            |                            |
++-----+-----------------+----------------------------+----------+----------------------------+----------------------------+
+| S5  | Shallow mix     | One cluster within reach,  | minor    | The halved pitch puts two  | reach check                |
+|     |                 | with one each of several   |          | clusters within about      |                            |
+|     |                 | cell types.                |          | 27 um of most sites.       |                            |
++-----+-----------------+----------------------------+----------+----------------------------+----------------------------+
+| S6  | Reach check     | Limit 34.0 um against a    | minor    | Limit equal to the plan    | reach check                |
+|     | loose           | plan of 33.75, sampled     |          | (27 um), sampled every     |                            |
+|     |                 | every 2 um, centers 0.09   |          | 1 um, 3 um of free rows    |                            |
+|     |                 | um from a row end, never   |          | around each center, and    |                            |
+|     |                 | measured as placed.        |          | measured again as placed.  |                            |
++-----+-----------------+----------------------------+----------+----------------------------+----------------------------+
+| S7  | Hand-off list   | No chain position for the  | minor    | The list gives the flop    | ``make base2-spares``      |
+|     | short           | spare flops.               |          | ahead of each spare flop   |                            |
+|     |                 |                            |          | in its chain.              |                            |
++-----+-----------------+----------------------------+----------+----------------------------+----------------------------+
+| S8  | Spares chained  | 40 of 107 spare flops      | minor    | No two spare flops follow  | ``make base2-spares``      |
+|     | onto spares     | followed another spare,    |          | the same design flop.      | (flop ahead in chain)      |
+|     |                 | across clusters.           |          |                            |                            |
++-----+-----------------+----------------------------+----------+----------------------------+----------------------------+
+| S9  | Wording         | The gate count held the    | minor    | Reworded, and the dont_use | none                       |
+|     |                 | TIEHI, and the flops are   |          | list named.                |                            |
+|     |                 | kept from resizing by the  |          |                            |                            |
+|     |                 | dont_use list.             |          |                            |                            |
++-----+-----------------+----------------------------+----------+----------------------------+----------------------------+
+| S10 | Fill and        | Not addressed.             | minor    | Section 12.2 says the kit  | none                       |
+|     | programmable    |                            |          | has none and the fill      |                            |
+|     | cells           |                            |          | holds decap.               |                            |
++-----+-----------------+----------------------------+----------+----------------------------+----------------------------+

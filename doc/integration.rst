@@ -443,3 +443,59 @@ hold: an ASIC that needs sign-off's figures there must time the block flat
 with the netlist, SPEF and the corner's standalone constraints. On the
 outputs they are pessimistic by r. With these views, ``cov_ready`` leaves
 the ASIC 566 ps at SS from a top port placed as in the check (Section 7).
+
+13 Release 1.2
+==============
+
+Release 1.2 replaces release 1.1 in the same slot. It has release 1.1's
+function and register map (Section 12), ID 0x5045_4302, and is built by the
+full flow from the patched RTL with spare cells for metal-only ECOs
+(pec_engine Design Specification, Section 12). The die, core, ports, pin
+shapes and pin order, the SRAM places and the power grid are those of
+release 1.0, and the frozen check of its sign-off holds the ports, pins,
+pin order, outline and SRAM placements to release 1.0's final layout. The
+changes for the integrator are listed in the following table.
+
+==========================  ==============================================================
+Item                        Change
+==========================  ==============================================================
+Layout                      a new placement and route of the whole block; no cell place,
+                            clock tree or wire of releases 1.0 and 1.1 is kept
+Spare cells                 66 clusters of 29 gates, 3 ``clk`` flops and ties, and 8
+                            ``pclk`` flops, listed in ``pec_engine_spares.csv``
+Scan                        the 206 spare flops sit inside the chains of their clocks;
+                            chain ends and chain count are unchanged
+Views                       written from release 1.2's final database by the method of
+                            release 1.1.1 (Section 12.1), into ``build/views_base2``
+Clock arrivals              those of ``pec_engine_clocks.csv`` written with the views
+==========================  ==============================================================
+
+``make base2-views`` writes the files of Section 12.1 and
+``pec_engine_spares.csv``. The spare list gives, for each spare, its cell,
+cluster, place (um, lower left), orientation, clock, clock net and, for a
+flop, the flop ahead of it in its chain. Gates and ties are dont_touch in
+the database. A metal-only ECO keeps every cell in its place and reconnects
+spares; a held stage in a gated unit takes the cluster's AO22 as its hold
+select, its BUFx2 spares as hold delay and its BUFx4 on the enable branch
+(specification, Section 12.3).
+
+13.1 Accuracy of the release 1.2 views
+--------------------------------------
+
+The views of release 1.2 are written by the method of Section 12.1 and
+checked by the signed rule: each interface row must read the reference
+register's offset r from the mean (+r on inputs, -r on outputs) within the
+clock ports' driver share c plus 2 ps, and no row may be optimistic beyond
+that. On run 33's views all 40 rows passed (``runs/17_base2.rst``, Section
+6.3). r was 30.4 ps at SS and 16.8 ps at FF. As for release 1.1.1, the
+views read the inputs r more optimistic than the block's sign-off and the
+outputs r more pessimistic, so an ASIC that needs sign-off's figures at the
+inputs times the block flat with the netlist, SPEF and the corner's
+standalone constraints.
+
+Release 1.2 is not yet signed off. Its pins do not sit where release 1.0's
+do (242 moved), its ``clk`` port registers are up to 38.6 ps from the mean
+at SS against the 30 ps of Section 5, and with its views ``cov_ready``
+misses the 566 ps of Section 7 by 7.91 ps at SS at the check's top. Until a
+signed-off run replaces them, the views of release 1.1.1 (Section 12.1)
+stay the ones to integrate.

@@ -953,7 +953,7 @@ Stage  Edge  Operation                                              Flops
 0      e0    word, valid and last captured, data without enable     128 + 2
 1      e1    four pairwise maxima of the eight cells                64 + 2
 2      e2    two maxima of the four                                 32 + 2
-3      e3    maximum of the two and of the running maximum. On a   16 + 16
+3      e3    maximum of the two and of the running maximum. On a    16 + 16
              word without last it becomes the running maximum. On
              the last word it becomes the tile maximum and the
              running maximum returns to 0.
@@ -1113,56 +1113,113 @@ NAND2x1, NAND3x1       3, 1   enable and qualifier terms
 NOR2x1, NOR3x1         3, 1   enable and qualifier terms
 AOI21x1, AOI22x1       2, 2   and-or terms, inverted
 OAI21x1, OAI22x1       2, 2   or-and terms, inverted
-AO22x1                 2      2:1 select with an inverter
+AO22x1                 3      2:1 select with an inverter, or the hold
+                              select of a spare flop
 XOR2x1, XNOR2x1        1, 1   polarity and parity
 TIEHIx1                1      a constant 1 for a changed input
 SDFHx1 on ``clk``      3      register stages
 =====================  =====  ==========================================
 
-The four clusters nearest the centroid of the ``pclk`` registers hold two
-more SDFHx1 flops on ``pclk``. The ``pclk`` registers stand at the west edge
-with the APB pins, and spare flops spread over the whole block would
-lengthen the ``pclk`` tree to no use.
+The spare flops are clocked from the ungated ``clk`` root. Most of the
+block's flops (85%) stand behind the three unit clock gates, so a stage added
+in a gated unit must hold whenever its gate is closed. It does so with one
+of the cluster's AO22 selects and an inverter, the select driven by the
+gate's enable and the other side by the flop's own QN, which is why a
+cluster has one AO22 for each spare flop. The cluster has no spare clock
+gate. The four clusters nearest the centroid of the ``pclk`` registers hold
+two more SDFHx1 flops on ``pclk``. The ``pclk`` registers stand at the west
+edge with the APB pins, and spare flops spread over the whole block would
+lengthen the ``pclk`` tree to no use. The kit has no metal-programmable
+cells, and the fill already holds decap cells, so neither is spared.
 
-The cluster centers lie on a lattice of 40.5 x 27 um over the core, six
-columns by six rows. In each lattice cell the free point nearest its middle
-is taken, searched in rings of 1 um: a point is free where a row passes
-under it and no blockage covers it. This gives one cluster in each of the
-33 lattice cells that hold rows, the channels between the macros included,
-and puts every row site within 33.75 um (half a pitch in x plus half in y)
-of a cluster. A leg of that length costs about 25 ps at the slow corner
-with an x1 driver (the flow's signal wire of 32 ohm and 0.17 fF per um),
-so a spare spliced into a path adds up to two legs, about 50 ps, and the
-BUFx4 spare can drive the longer one.
+The cluster centers lie on a lattice of 40.5 x 13.5 um over the core, six
+columns by twelve rows. In each lattice cell the free point nearest its
+middle is taken, searched in rings of 1 um. A point is free where rows
+pass under it and 3 um to each side and no blockage covers it, so that the
+cluster legalizes beside its center and not over a macro. This gives one
+cluster in each of the 66 lattice cells that hold rows, the channels
+between the macros included, and puts every row site within 27 um (half a
+pitch in x plus half in y) of a cluster center. Clusters also stand in the
+empty south corners, where few cells are placed, since the lattice follows
+the rows rather than the logic. The cost of a leg of that length is given
+in Section 12.3.
 
 =============================  ==============  ===========
 Item                           Count           Area (um2)
 =============================  ==============  ===========
-Gates, 28 a cluster            924             101.0
-``clk`` flops, 3 a cluster     99              36.1
+Gates, 29 a cluster            1,914           210.7
+``clk`` flops, 3 a cluster     198             72.2
 ``pclk`` flops, in 4 clusters  8               2.9
-Tie-low cells, 4 a cluster     132             5.8
-Total                          1,163           145.8
+Tie-low cells, 4 a cluster     264             11.5
+Total                          2,384           297.3
 =============================  ==============  ===========
 
 The spares are added after global placement (``base2/spares.tcl``), with
 every input but the flops' clock and scan pins tied low in groups of at
 most 20 on tie cells of their own, and are then legalized, clocked,
 repaired and routed with the rest of the design. Gates and tie cells are
-set dont_touch, so that no repair sizes, moves into a path or removes them.
-The flops are left free, because the clock tree builder will not hang a
-dont_touch flop on a leaf. The flops are clocked from the ungated clock
-root and take their place in the tree like any other sink.
+set dont_touch, so that no repair sizes or removes them. The flops are left
+free, because the clock tree builder will not hang a dont_touch flop on a
+leaf, and no repair resizes them, because every SDF cell is dont_use in the
+flow. They take their place in the clock tree like any other sink.
 
 Each spare flop is put into the chain of its clock right after the nearest
-chained flop whose QN drives the next flop's SI, and its SE is taken from
-that flop. No chain end moves, so the port-register paths of Section 8.4
-are unchanged, and the spare flops are tested by the scan patterns like
-the rest. A spare flop used by an ECO keeps its scan pins and its place
-in the chain, and only its D and QN change.
+design flop whose QN drives the next flop's SI, and its SE is taken from
+that flop. No two spare flops follow the same design flop, so a chain never
+runs from one cluster to another. No chain end moves, so the port-register
+paths of Section 8.4 are unchanged, and the spare flops are tested by the
+scan patterns like the rest. A spare flop used by an ECO keeps its scan
+pins and its place in the chain, and only its D and QN change.
 
-The final database is checked against the list written at insertion: every
-spare must be there with its cell, gates and ties must keep dont_touch and
-every gate input its tie (``make base2-spares``). The list of spares, with
-cell, cluster, place, clock and clock net, is handed off with the views
-(``pec_engine_spares.csv``).
+The final database is checked against the list written at insertion
+(``make base2-spares``). Every spare must be there with its cell and within
+8 um of its cluster center. Gates and ties must keep dont_touch, every gate
+input its tie and every gate output no load, and each tie net its own tie
+cell. Each spare flop must have its D tied and be clocked from its port
+through buffers and inverters only. Every row site must lie within 30 um of
+a cluster as placed. Sign-off plants three faults in a copy of the final
+database (an input untied, a spare removed, a spare flop moved behind a
+clock gate), and the check must fail on each. The list of spares, with
+cell, cluster, place, clock, clock net and the flop ahead in the chain, is
+handed off with the views (``pec_engine_spares.csv``).
+
+12.3 Cost of a spare
+--------------------
+
+A spare costs the delay of the leg that reaches it. The cost of one leg,
+each spare driving one NAND2x1 input over the flow's signal wire (32.3 ohm
+and 0.173 fF per um) at SS without derates, is given in the following
+table in ps, as the delay less that of a leg of 0 um
+(``make base2-spare-trials``, wire trial, run 32).
+
+========  ==============  ====================  ====================
+Spare     Slowest input   Cost at 27 um         Cost at 33.75 um
+========  ==============  ====================  ====================
+INVx2     A               19.6                  24.0
+BUFx2     A               13.2                  16.5
+BUFx4     A               9.2                   11.8
+NAND2x1   A               28.6                  35.5
+NOR2x1    B               29.5                  36.3
+AOI22x1   A1              27.0                  33.7
+OAI22x1   B2              27.1                  33.8
+AO22x1    A2              26.5                  33.4
+XOR2x1    A               20.8                  27.4
+========  ==============  ====================  ====================
+
+At the reach of 27 um a leg costs at most 30 ps, with at most 85 ps of slew
+at its far end, and the trial holds every spare to that. A spare spliced into
+a path adds a leg in and a leg out and its own arc. Spliced in front of 30
+register inputs with 100 to 300 ps of setup slack on run 32's final
+database, an AO22x1 cost 48 ps on average and 70 ps at most, and every path
+kept setup. The ``u_ingest/port_data`` registers, with 6 to 15 ps, cannot
+take a spare in front of their D pins, since their budgets are the ASIC's.
+
+A held stage in a gated unit (Section 12.2) needs more than its AO22 and
+inverter. On run 32's final database, such a stage behind the term gate read
+-28.3 ps of hold at FF on its data input before any repair, since the
+ungated clock reaches the spare flop about 72 ps after the term leaf reaches
+the register that feeds it, and the 136 um branch of the gate's enable to
+the select brought the clock gate's enable check to -33.2 ps. The stage
+therefore takes the cluster's BUFx2 spares as hold delay and its BUFx4 on
+the enable branch, and the held-flop trial, which times the bare stage, fails
+on the final database.
