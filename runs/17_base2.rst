@@ -224,10 +224,21 @@ further attempt ran on run 32's ECO database in a scratch folder
 (``base2/ports.tcl``): the moves of ``flow/eco_ports.tcl`` with a goal of
 22 ps and a reach of 40 um, and the script's own count of the changed
 clock nets, which were routed again. It moved 81 port registers, but its
-own estimate stayed at +38.7 ps, since no leaf within reach arrives
-earlier by enough, and it had not finished routing when this record was
-written. The next attempt must shorten the late registers' branch rather
-than move registers between leaves.
+own estimate stayed at +38.7 ps, and once routed and extracted
+(``scripts/port_arrival/run.sh`` on its database, 2,215 s in all) the
+registers read worse::
+
+   clk  ss: worst +40.9 ps at u_output/dose_data[17]$_DFFE_PP_, 72 over 30 ps: FAIL
+   clk  tt: worst +40.0 ps at u_output/dose_data[17]$_DFFE_PP_, 65 over 30 ps: FAIL
+   clk  ff: worst +39.3 ps at u_output/dose_data[17]$_DFFE_PP_, 53 over 30 ps: FAIL
+
+Three attempts have now missed: the ECO stage's round (+38.6 ps at SS, the
+best figure), a second round (unroutable as written) and the wider move
+(+40.9 ps). Each moves registers between existing leaves, and every leaf
+within reach of the ``u_output/dose_data`` registers at the east edge
+arrives late, so a move only loads another late leaf. What limits the
+figure is the branch that feeds those leaves, which the next attempt must
+make faster or shorter.
 
 6 Views and the Signed Check
 ============================
@@ -327,9 +338,9 @@ build them.
   which ``base2/release_1_0_start.def`` holds, and the whole flow run
   again.
 * Port registers: ``clk`` up to +38.6 ps of the mean at SS, +35.8 ps at TT
-  and +33.8 ps at FF against 30 ps, on ``u_output/dose_data``. Two attempts
-  are recorded (the ECO stage's one round; a second round, which keeps
-  unrouted nets, Section 4) and a third on run 32's database (Section 5).
+  and +33.8 ps at FF against 30 ps, on ``u_output/dose_data``. Three
+  attempts missed (Sections 4 and 5); the best is run 33's, and the late
+  east branch limits it.
   The sign-off fault ``port_register_early`` cannot be judged while the
   clean database fails the check.
 * The planted spare faults ``spare_input_untied`` and ``spare_deleted``

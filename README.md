@@ -227,7 +227,8 @@ from flow run 22 (`make signoff` from a clean checkout of commit 7cbf8eb,
 
 - Release 1.2 is not signed off: its pins must be placed from release
   1.0's, its `clk` port registers are up to +38.6 ps from the mean at SS
-  against 30 ps, `cov_ready` misses its top budget by 7.91 ps at SS in the
+  against 30 ps (three attempts missed; the late east branch of the
+  `u_output/dose_data` registers limits it), `cov_ready` misses its top budget by 7.91 ps at SS in the
   views check, and the held-flop spare trial fails on the bare stage. These
   stand in `signoff/pending` with their figures (`runs/17_base2.rst`,
   Section 7).
