@@ -270,8 +270,10 @@ a line 'N passed, N failed in N s'. `.ci/run` installs what is missing and
 calls `make ci` with an empty HOME. Through `.ci/run` in a clean clone of
 commit 37d7f84 it passed 12 of 12 steps in 1,057 s (17.6 minutes), run at
 the lowest priority while flow run 33 used 8 of the 15 cores; release 1.2's
-placement took 820 s of it. Before release 1.2 was added it took 1,114 s
-through `.ci/run` (commit ed278e0).
+placement took 820 s of it. Through `.ci/run` in a clean clone of commit
+95fcff6 it passed 12 of 12 in 1,282 s (21.4 minutes), its first 7 minutes
+beside a 6-thread routing session. Before release 1.2 was added it took
+1,114 s through `.ci/run` (commit ed278e0).
 
 `make signoff` builds the design to GDS, ECO included, and then runs
 `scripts/signoff_all.sh`: `signoff run signoff/pec_engine.toml` in every mode
