@@ -3,16 +3,20 @@
 # ==============================================================================
 
 # The stages of flow.mk run again in a work folder of their own, on the
-# patched sources of dosemax-sources, with spares placed after global placement.
+# patched sources of base2-sources, with release 1.0 pins and spares placed
+# after global placement.
 BASE2_WORK     := build/base2
 BASE2_CONFIG   := base2/config.mk
 BASE2_RESULTS  := $(BASE2_WORK)/results/asap7/pec_engine/base
 BASE2_ECO      := $(BASE2_WORK)/results/asap7/pec_engine/eco
 BASE2_REPORTS  := $(BASE2_WORK)/reports/asap7/pec_engine/eco
-BASE2_SPARES   := base2/spares.tcl base2/post_global_place.tcl
+BASE2_SRC      := $(BASE2_WORK)/src
+BASE2_PATCHES  := eco/cov_ready/rtl.patch eco/cov_ready/tb.patch
+BASE2_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("base2/base2.json"))["files"]))')
+BASE2_PLACE    := base2/pins.tcl base2/release_1_0_start.def base2/spares.tcl base2/post_global_place.tcl
 
 BASE2_FLOW      = $(MAKE) --no-print-directory FLOW_WORK=$(BASE2_WORK) FLOW_CONFIG=$(BASE2_CONFIG) \
-                  FLOW_RTL="eco/dosemax/dosemax.json $(DOSEMAX_RTL)" FLOW_PLACE_EXTRA="$(BASE2_SPARES)"
+                  FLOW_RTL="base2/base2.json $(BASE2_RTL)" FLOW_PLACE_EXTRA="$(BASE2_PLACE)"
 BASE2_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(abspath $(BASE2_CONFIG)) \
                   WORK_HOME=$(abspath $(BASE2_WORK)) \
@@ -22,28 +26,48 @@ BASE2_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: base2-synth base2-floorplan base2-place base2-cts base2-route base2-eco base2-final
 
 # ==============================================================================
+# Sources
+# ==============================================================================
+
+# Release 1.1's patched copy with the coverage-port mend on top
+.PHONY: base2-sources
+
+base2-sources: dosemax-sources
+	rm -rf $(BASE2_SRC)
+	mkdir -p $(BASE2_SRC)
+	cp -r $(DOSEMAX_SRC)/rtl $(DOSEMAX_SRC)/tb $(BASE2_SRC)/
+	@for patch in $(BASE2_PATCHES); do \
+	  if [ -s $$patch ]; then \
+	    patch -d $(BASE2_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	  else \
+	    echo "base2-sources: $$patch missing or empty" >&2; exit 1; \
+	  fi; \
+	done
+	@echo "base2-sources: $(BASE2_SRC) patched"
+
+# ==============================================================================
 # Stages
 # ==============================================================================
 
-base2-synth: dosemax-sources
+base2-synth: base2-sources
 	$(BASE2_FLOW) synth
 
-base2-floorplan: dosemax-sources
+base2-floorplan: base2-sources
 	$(BASE2_FLOW) floorplan
 
-base2-place: dosemax-sources
+base2-place: base2-sources
 	$(BASE2_FLOW) place
 
-base2-cts: dosemax-sources
+base2-cts: base2-sources
 	$(BASE2_FLOW) cts
 
-base2-route: dosemax-sources
+base2-route: base2-sources
 	$(BASE2_FLOW) route
 
-base2-eco: dosemax-sources
+base2-eco: base2-sources
 	$(BASE2_FLOW) eco
 
-base2-final: dosemax-sources
+base2-final: base2-sources
 	$(BASE2_FLOW) final
 
 # ==============================================================================
@@ -125,10 +149,10 @@ base2-views-check-bad:
 .PHONY: base2-check-floorplan base2-flow-early base2-port-arrival base2-scan-shift base2-four-state \
         base2-bench-faults signoff-base2
 
-base2-check-floorplan: dosemax-sources
+base2-check-floorplan: base2-sources
 	$(BASE2_FLOW) check-floorplan
 
-base2-flow-early: dosemax-sources
+base2-flow-early: base2-sources
 	$(BASE2_FLOW) flow-checks
 	signoff run signoff/pec_engine_base2.toml --early $(BASE2_RESULTS)/3_place.odb -j $(FLOW_THREADS)
 
@@ -139,11 +163,11 @@ base2-port-arrival:
 base2-scan-shift:
 	env PEC_DB=$(BASE2_ECO)/6_final.odb bash scripts/scan_shift/run.sh build/scanx/shift_base2
 
-base2-four-state: dosemax-sources
+base2-four-state: base2-sources
 	env PEC_DESIGN=base2/base2.json bash scripts/four_state/run.sh build/scanx/four_state/base2
 
-base2-bench-faults: dosemax-sources
-	bash $(DOSEMAX_SRC)/tb/faults/run.sh build/bench_faults_base2 base2/base2.json
+base2-bench-faults: base2-sources
+	bash $(BASE2_SRC)/tb/faults/run.sh build/bench_faults_base2 base2/base2.json
 
 # Release 1.2 from the checkout, its sign-off, the project's checks and views
 signoff-base2: base2-spares

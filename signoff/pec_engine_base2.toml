@@ -178,10 +178,10 @@ says    = "is clocked from ICG"
 # planted in the patched copy
 [[fault]]
 name  = "first_record_rebase_removed"
-build = '''sed -i "s/assign rebase       = status_record\[REC_MARK\] || first_record;/assign rebase       = status_record[REC_MARK];/" build/dosemax/src/rtl/pec_apb_regs.sv && grep -q "assign rebase       = status_record\[REC_MARK\];" build/dosemax/src/rtl/pec_apb_regs.sv'''
+build = '''sed -i "s/assign rebase       = status_record\[REC_MARK\] || first_record;/assign rebase       = status_record[REC_MARK];/" build/base2/src/rtl/pec_apb_regs.sv && grep -q "assign rebase       = status_record\[REC_MARK\];" build/base2/src/rtl/pec_apb_regs.sv'''
 fails = "bench"
 
 [[fault]]
 name  = "status_hold_20_cycles"
-build = '''sed -i "s/assign hold_done   = hold_count\[HOLD_BITS-1\];/assign hold_done   = (hold_count >= 7'd20);/" build/dosemax/src/rtl/pec_apb_regs.sv && grep -q "hold_count >= 7'd20" build/dosemax/src/rtl/pec_apb_regs.sv'''
+build = '''sed -i "s/assign hold_done   = hold_count\[HOLD_BITS-1\];/assign hold_done   = (hold_count >= 7'd20);/" build/base2/src/rtl/pec_apb_regs.sv && grep -q "hold_count >= 7'd20" build/base2/src/rtl/pec_apb_regs.sv'''
 fails = "bench"
