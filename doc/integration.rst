@@ -127,14 +127,15 @@ pins adds to it and must be budgeted at the ASIC level.
 ``clk`` and ``pclk`` are asynchronous to each other, and the block holds its
 own synchronizers for every crossing. The ASIC treats the two clocks as
 asynchronous at the block. The clock requirements are given in the following
-table.
+table. In the ``func`` mode either clock may run at any period from its
+functional period up to its longest.
 
-========  ============  =============  =================  ================
-Clock     Period, func  Period, shift  Setup uncertainty  Hold uncertainty
-========  ============  =============  =================  ================
-``clk``   888.88 ps     10 ns          27 ps              8 ps
-``pclk``  10 ns         10 ns          300 ps             8 ps
-========  ============  =============  =================  ================
+========  ============  ==================  =============  =================  ================
+Clock     Period, func  Longest, func       Period, shift  Setup uncertainty  Hold uncertainty
+========  ============  ==================  =============  =================  ================
+``clk``   888.88 ps     ``pclk`` period     10 ns          27 ps              8 ps
+``pclk``  10 ns         20 ``clk`` periods  10 ns          300 ps             8 ps
+========  ============  ==================  =============  =================  ================
 
 The block contains its own clock trees. The insertion delay from each clock
 pin to the registers of its domain is given in the following table
@@ -173,8 +174,9 @@ for ``pclk`` and the APB budget.
 
 ``rst_n`` and ``presetn`` are active low and are synchronized inside the
 block on both edges, so they can be driven from any source without regard
-to the clocks. Both clocks must run while either reset is held, because each
-reset also acts on the other domain through a crossing. ``rst_n`` must be
+to the clocks. Both clocks must run continuously, not only while either
+reset is held, because each reset also acts on the other domain through a
+crossing and a stopped ``pclk`` loses events. ``rst_n`` must be
 held for at least 4 clk cycles and ``presetn`` for at least 4 pclk cycles.
 Where both are asserted, at power-on in particular, the reset controller
 must keep ``rst_n`` low until ``presetn`` has been low for 4 pclk cycles.

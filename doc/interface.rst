@@ -12,7 +12,9 @@ pec_engine Interface Specification
 ``pec_engine`` takes coverage tiles on a valid/ready input, returns the
 corrected dose on a valid/ready output and is configured through a 32-bit APB
 port. The coverage and dose ports run on ``clk``, the APB port on ``pclk``,
-and the two clocks are asynchronous. The arithmetic behind the dose values is
+and the two clocks are asynchronous. Either clock may run slower than the
+period given with its port below, as long as the ``pclk`` period is at least
+one and at most 20 ``clk`` periods. The arithmetic behind the dose values is
 given in the pec_engine Design Specification, Section 2.
 
 The ports are listed by interface in the following table. The budget is the
@@ -111,11 +113,13 @@ may lower it without a transfer.
 
 * After the last word of a tile (word 511, or an earlier word with
   ``cov_last``) until the last dose word of that tile has been accepted.
-  Word 511 is counted ahead, so ``cov_ready`` is already low at the edge that
-  follows its transfer and no word beyond it is accepted. An early
-  ``cov_last`` cannot be foreseen, and because ``cov_ready`` comes from a
-  flop, one further word can be accepted at the edge that follows its
-  transfer. This word is held in the skid buffer and starts the next tile.
+  ``cov_ready`` rises at the second clk edge after the transfer of that word,
+  so the next tile's first word can be transferred at the third.
+  ``cov_ready`` falls at the edge that transfers word 511, so no word beyond
+  it is accepted. An early ``cov_last`` cannot be
+  foreseen, and because ``cov_ready`` comes from a flop, one further word can
+  be accepted at the edge that follows its transfer. This word is held in the
+  skid buffer and starts the next tile.
 * Between tiles, while the core holds no configuration captured since the
   last reset of either domain, or while the captured ENABLE is 0. The words of
   a tile that has started are accepted whatever ENABLE is, because the tile
@@ -333,20 +337,26 @@ CONFIG_VALID is cleared by each of the following.
 
 CONFIG_VALID is set when the core acknowledges a configuration transfer that
 was loaded after the last clear. If a clear and such an acknowledgement fall
-on the same ``pclk`` edge, the clear wins. A tile that starts after
-CONFIG_VALID has been read as 1 uses the values of every write that completed
-before that read.
+on the same ``pclk`` edge, the clear wins. Outside the resets, an accepted
+write reaches the core copy at most 8 pclk plus 12 clk cycles after the
+``pclk`` edge that ends its access phase. Unless it is cleared again
+meanwhile, CONFIG_VALID returns to 1 at most 12 pclk plus 12 clk cycles after
+that edge. A tile that starts after CONFIG_VALID has been read as 1 uses the
+values of every write that completed before that read.
 
 7 Status, errors and tile count
 ===============================
 
 BUSY, the tile-done event and the framing errors reach the APB domain in
 status records, each carried by a four-phase handshake between the clocks.
-STATUS.BUSY therefore shows the state of the core with the delay of one
-transfer, and an event reaches ERROR or TILES one transfer after it occurs.
 Each tile causes at most one event of each kind. A short or long tile sets its
 ERROR bit when the ingest detects the framing error, and increments TILES
-like any other tile when its last dose word is accepted.
+like any other tile when its last dose word is accepted. Outside the resets, a
+change of BUSY or an event reaches STATUS, ERROR, TILES and DOSEMAX at most
+13 pclk plus 10 clk cycles after the clk edge at which it occurs. For BUSY,
+TILES and DOSEMAX that edge is the start of the tile or the transfer of its
+last dose word, and for ERROR the edge at which the ingest takes the word
+that ends the tile.
 
 SHORT_TILE and LONG_TILE are sticky until cleared by writing 1. An event and a
 write of 1 to the same bit may meet on one ``pclk`` edge. The outcomes are
@@ -383,13 +393,13 @@ in progress that completes loads its own maximum as TILES counts it.
 -----------------------------
 
 Both edges of each reset are synchronized inside the block, so ``rst_n`` and
-``presetn`` may change at any time. Both clocks must run while either reset
-is held. ``rst_n`` must be held low for at least 4 clk cycles and ``presetn``
-for at least 4 pclk cycles. When both resets are asserted, at power-on or
-later, ``rst_n`` must stay low until ``presetn`` has been low for 4 pclk
-cycles. The APB side's handshake flops then hold their reset values before
-the core samples them, and the core cannot capture an old or unknown
-configuration in the interval before the APB reset reaches it.
+``presetn`` may change at any time. Both clocks must run continuously, not
+only while either reset is held. ``rst_n`` must be held low for at least 4 clk
+cycles and ``presetn`` for at least 4 pclk cycles. When both resets are
+asserted, at power-on or later, ``rst_n`` must stay low until ``presetn`` has
+been low for 4 pclk cycles. The APB side's handshake flops then hold their
+reset values before the core samples them, and the core cannot capture an old
+or unknown configuration in the interval before the APB reset reaches it.
 
 The timing of the core reset is given in the following table. Edge R is the
 clk edge at which the first synchronizer stage captures ``rst_n`` low, and
@@ -432,8 +442,8 @@ edge Q the one at which it captures ``presetn`` high again.
 +-----------------------------------------------------------+------------------------------------------+
 | Access whose setup phase is in the cycle after edge Q + 2 | ends at Q + 4, zero wait                 |
 +-----------------------------------------------------------+------------------------------------------+
-| Access in progress during the reset                       | ends at Q + 4, one wait state, against   |
-|                                                           | the reset values                         |
+| Access in progress during the reset                       | ends at Q + 4 against the reset values,  |
+|                                                           | with ``apb_pready`` low until Q + 3      |
 +-----------------------------------------------------------+------------------------------------------+
 
 8.2 Core reset alone
@@ -445,13 +455,14 @@ zero wait states during and after the reset.
 
 STATUS shows the last record sent before the reset until the record with the
 restart mark arrives. That record is sent no earlier than 64 clk cycles after
-the reset ends, once the previous handshake has finished. With it, BUSY reads 0 and
-CONFIG_VALID is cleared, and ERROR and TILES take no event from it.
-CONFIG_VALID returns to 1 after the next configuration transfer. An event
-counts only if the APB side captured a record that carries it before the
-marked record. Events that occurred well before the reset are therefore
-counted, while an event less than one transfer before the reset may be lost.
-The discarded tile produces no tile-done event.
+the reset ends, once the previous handshake has finished. With it,
+CONFIG_VALID is cleared, and ERROR and TILES take no event from it. BUSY shows
+the core state when the record is loaded, which is 1 if a tile has started
+since the reset. CONFIG_VALID returns to 1 after the next configuration
+transfer. An event counts only if the APB side captured a record that carries
+it before the marked record. Events that occurred well before the reset are
+therefore counted, while an event less than one transfer before the reset may
+be lost. The discarded tile produces no tile-done event.
 
 After the reset the core holds no configuration. The free-running
 configuration handshake delivers the unchanged register values, and
@@ -469,9 +480,10 @@ words still to come, and all its dose words are sent. No new tile starts
 until ENABLE is written 1 and that configuration has been captured.
 
 The first status record captured after the APB reset only sets the reference
-for the events. Events carried by later records are counted, so a tile in
-progress that completes later increments TILES from 0 to 1. An event that
-occurs at least two pclk cycles before edge P is never counted after the
+for the events. Its BUSY can show the core state of the moment the reset
+began, until the next record. Events carried by later records are counted, so
+a tile in progress that completes later increments TILES from 0 to 1. An event
+that occurs at least two pclk cycles before edge P is never counted after the
 reset, because the record that carries it is either captured before the
 registers take their reset values or is the first record after the reset.
 

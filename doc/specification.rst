@@ -526,8 +526,8 @@ data when it sees the request high with its acknowledge low. The
 configuration bundle carries ENABLE, TERMS and RATIO from ``pclk`` to
 ``clk``. The status bundle carries a restart mark, BUSY and the toggles of the
 tile-done, short-tile and long-tile events from ``clk`` to ``pclk``. Each
-event is at most one pulse per tile, far slower than a transfer, so a toggle
-never changes twice between two records. The crossing paths are constrained
+event is at most one pulse per tile, far slower than a transfer, so while
+both clocks run a toggle never changes twice between two records. The crossing paths are constrained
 by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period together with
 ``set_false_path -hold``.
 
@@ -555,7 +555,9 @@ clock edge. If ``cov_ready``, ``dose_valid`` or ``apb_pready`` fell between
 edges, the partner could sample it against its own setup time, and the two
 sides could disagree about whether a transfer took place. Because assertion
 passes through flops, both clocks must run while a reset is held, and each
-reset must be held for at least 4 cycles of its own clock.
+reset must be held for at least 4 cycles of its own clock. Outside the
+resets the clocks must run too, since a stopped ``pclk`` lets a toggle change
+twice between two records.
 
 The port copies of the core reset are independent chains from ``rst_n``, one
 stage shorter than the core chain and placed at the port edges, so that the
