@@ -39,6 +39,7 @@ bench_steps() {
   step bench-faults    bash tb/faults/run.sh build/bench_faults
   step term-loop       scripts/term_loop.sh build/term_loop
   step dosemax-bench   signoff run signoff/pec_engine_dosemax.toml --only lock,design,bench -j "$bench_jobs" --out build/signoff-ci-dosemax
+  step base2-bench     signoff run signoff/pec_engine_base2.toml --only lock,design,bench -j "$bench_jobs" --out build/signoff-ci-base2
 }
 
 # Flow through placement, then its two checks side by side
@@ -51,17 +52,18 @@ flow_steps() {
 }
 
 # Release 1.2 the same way. The patched sources are written once, before
-# anything reads them, since dosemax-sources empties their folder.
+# anything reads them, since each sources target empties its folder.
 base2_steps() {
-  step base2-place make -o dosemax-sources base2-place FLOW_THREADS="$jobs"
-  step base2-check-floorplan make -o dosemax-sources base2-check-floorplan FLOW_THREADS="$jobs" \
+  step base2-place make -o dosemax-sources -o base2-sources base2-place FLOW_THREADS="$jobs"
+  step base2-check-floorplan make -o dosemax-sources -o base2-sources base2-check-floorplan FLOW_THREADS="$jobs" \
     > "$log_dir/base2-check-floorplan.out" &
-  step base2-flow-early make -o dosemax-sources base2-flow-early FLOW_THREADS="$jobs"
+  step base2-flow-early make -o dosemax-sources -o base2-sources base2-flow-early FLOW_THREADS="$jobs"
   wait
   cat "$log_dir/base2-check-floorplan.out"
 }
 
 step dosemax-sources make --no-print-directory dosemax-sources
+step base2-sources make --no-print-directory -o dosemax-sources base2-sources
 bench_steps > "$log_dir/bench_steps.out" 2>&1 &
 bench_pid=$!
 base2_steps > "$log_dir/base2_steps.out" 2>&1 &
@@ -77,7 +79,8 @@ passed=0
 failed=0
 failures=()
 for name in model-test signoff-bench bench-faults term-loop dosemax-sources dosemax-bench \
-            place flow-early check-floorplan base2-place base2-flow-early base2-check-floorplan; do
+            base2-sources base2-bench place flow-early check-floorplan base2-place base2-flow-early \
+            base2-check-floorplan; do
   if [ "$(cat "$log_dir/$name.status" 2>/dev/null)" = 0 ]; then
     passed=$((passed + 1))
   else
