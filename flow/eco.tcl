@@ -177,8 +177,7 @@ proc clock_slew_repair {limit} {
       utl::info FLW 954 [format "eco: clock pin %s at %.1f ps, %s from %s to %s" $name $slew [$inst getName] $master $bigger]
       continue
     }
-    set slash [string last / $name]
-    set sink [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+    set sink [sta::sta_to_db_pin $pin]
     set moved 0
     if {$index == [llength $steps] - 1} {
       set moved [clone_clock_buffer $block $inst $sink]
