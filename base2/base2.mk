@@ -13,7 +13,8 @@ BASE2_REPORTS  := $(BASE2_WORK)/reports/asap7/pec_engine/eco
 BASE2_SRC      := $(BASE2_WORK)/src
 BASE2_PATCHES  := eco/cov_ready/rtl.patch eco/cov_ready/tb.patch
 BASE2_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("base2/base2.json"))["files"]))')
-BASE2_PLACE    := base2/pins.tcl base2/release_1_0_start.def base2/spares.tcl base2/post_global_place.tcl
+BASE2_PLACE    := base2/pins.tcl base2/release_1_0_start.def base2/spares.tcl base2/post_global_place.tcl \
+                  base2/post_place.tcl
 
 BASE2_FLOW      = $(MAKE) --no-print-directory FLOW_WORK=$(BASE2_WORK) FLOW_CONFIG=$(BASE2_CONFIG) \
                   FLOW_RTL="base2/base2.json $(BASE2_RTL)" FLOW_PLACE_EXTRA="$(BASE2_PLACE)"

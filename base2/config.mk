@@ -11,5 +11,6 @@ export VERILOG_FILES         = $(addprefix $(PEC_ROOT)/, \
   $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PEC_ROOT)/base2/base2.json))
 
 export POST_GLOBAL_PLACE_TCL = $(PEC_BASE2)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PEC_BASE2)/post_place.tcl
 
 export PRE_IO_PLACEMENT_TCL  = $(PEC_BASE2)/pins.tcl
