@@ -194,6 +194,25 @@ clock_slew_repair 63.0
 # Hold at the block's edge reads 4 to 6 ps worse in flat timing of a top than
 # in the block alone (signoff help closing), so the block keeps 9 ps.
 repair_timing -hold -hold_margin 9 -verbose
+
+# Hold repair can stop short on an endpoint (RSZ-0064) whose net also feeds a
+# setup-critical load. Where PEC_ECO_HOLD_DELAY names a cell, each endpoint
+# still short of hold takes one such delay buffer at its own pin, so that the
+# other loads of its net keep their timing.
+if {[info exists ::env(PEC_ECO_HOLD_DELAY)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set delays 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    insert_buffer -buffer_cell $::env(PEC_ECO_HOLD_DELAY) -net [get_full_name [$pin net]] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_delay_$delays -net_name hold_delay_net_$delays
+    utl::info FLW 957 [format "eco: %s at %.1f ps of hold behind hold_delay_%d" [get_full_name $pin] $slack $delays]
+    incr delays
+  }
+}
 repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
 
 # Only new and resized cells move in legalization (signoff help closing):
