@@ -317,6 +317,9 @@ Item                                   State
 Hold at the coverage inputs            +4.1 ps at FF in the block's sign-off (``cov_data[13]``). Flat
                                        timing of a top can read a few ps less than the block alone, so
                                        the ASIC must time hold at these ports flat or with margin.
+``cov_ready`` while word 511 is due    it toggles while word 511 is due and not offered, so the source
+                                       must raise ``cov_valid`` for that word without waiting for
+                                       ``cov_ready`` and hold it (Section 14.1); mended in release 1.2
 Three design faults no input shows     a status hold removed altogether, the skid buffer's empty term
                                        and the ingest gate's reset term, listed in ``signoff/pending``
                                        with their reasons, and the two surviving mutants among them
@@ -450,8 +453,9 @@ the ASIC 566 ps at SS from a top port placed as in the check (Section 7).
 ==============
 
 Release 1.2 replaces release 1.1 in the same slot. It has release 1.1's
-function and register map (Section 12), ID 0x5045_4302, and is built by the
-full flow from the patched RTL with spare cells for metal-only ECOs
+function and register map (Section 12), ID 0x5045_4302, with the
+coverage-port fault of Section 14.1 mended, and is built by the full flow
+from the patched RTL with spare cells for metal-only ECOs
 (pec_engine Design Specification, Section 12). The die, core, ports, pin
 shapes and pin order, the SRAM places and the power grid are those of
 release 1.0, and the frozen check of its sign-off holds the ports, pins,
@@ -461,6 +465,8 @@ changes for the integrator are listed in the following table.
 ==========================  ==============================================================
 Item                        Change
 ==========================  ==============================================================
+Coverage port               ``cov_ready`` stays high while word 511 of a tile is due and
+                            falls at the edge that transfers it (Section 14.1)
 Layout                      a new placement and route of the whole block; no cell place,
                             clock tree or wire of releases 1.0 and 1.1 is kept
 Spare cells                 66 clusters of 29 gates, 3 ``clk`` flops and ties, and 8
@@ -488,16 +494,47 @@ The views of release 1.2 are written by the method of Section 12.1 and
 checked by the signed rule: each interface row must read the reference
 register's offset r from the mean (+r on inputs, -r on outputs) within the
 clock ports' driver share c plus 2 ps, and no row may be optimistic beyond
-that. On run 33's views all 40 rows passed (``runs/17_base2.rst``, Section
-6.3). r was 30.4 ps at SS and 16.8 ps at FF. As for release 1.1.1, the
+that. On run 36's views all 40 rows passed, with residuals from -0.73 to
++4.15 ps (``runs/18_cov_ready.rst``, Section 6). r was 31.6 ps at SS and
+16.3 ps at FF. As for release 1.1.1, the
 views read the inputs r more optimistic than the block's sign-off and the
 outputs r more pessimistic, so an ASIC that needs sign-off's figures at the
 inputs times the block flat with the netlist, SPEF and the corner's
 standalone constraints.
 
-Release 1.2 is not yet signed off. Its pins do not sit where release 1.0's
-do (242 moved), its ``clk`` port registers are up to 38.6 ps from the mean
-at SS against the 30 ps of Section 5, and with its views ``cov_ready``
-misses the 566 ps of Section 7 by 7.91 ps at SS at the check's top. Until a
-signed-off run replaces them, the views of release 1.1.1 (Section 12.1)
-stay the ones to integrate.
+Release 1.2 is signed off on flow run 36 (``SIGNOFF PASS`` with 29
+checks, ``runs/18_cov_ready.rst``). Its pins sit where release 1.0's do
+(``[frozen]``: 0 changes), its ``clk`` port registers are within 30 ps of
+the mean at every corner (-28.9 ps at SS, +22.4 ps at TT and +22.7 ps at
+FF), and with its views ``cov_ready`` keeps +5.23 ps of the 566 ps of
+Section 7 at SS at the check's top. Its views (``make base2-views``)
+replace those of release 1.1.1 for the slot.
+
+14 Errata
+=========
+
+14.1 ``cov_ready`` while word 511 is due
+----------------------------------------
+
+Releases 1.0 and 1.1 (with its views of release 1.1.1) do not hold
+``cov_ready`` high while word 511 of a tile is due, as the interface
+specification, Section 2.2, requires. Once words 0 to 510 have been
+transferred, ``cov_ready`` falls at the next clk edge whether or not word
+511 is transferred there. If it is not, ``cov_ready`` rises and falls at
+alternate edges until it is: with word 510 transferred at edge c and no
+transfer at edge c + 1, ``cov_ready`` is low at c + 2, c + 4 and every
+later even distance, and high at every odd one. A source that offers word
+511 only at the edges with ``cov_ready`` low never transfers it. The tile
+then never ends, none of its dose words is sent, no later tile is taken and
+the block hangs. Two sources that the interface allows do this: one that
+offers a word at every second clk edge in that phase, and one that raises
+``cov_valid`` only in the cycle after it has seen ``cov_ready`` high.
+
+With releases 1.0 and 1.1 the source must raise ``cov_valid`` for word 511
+without waiting for ``cov_ready`` and hold it high until the word is
+transferred. Word 511 is then transferred within two edges. A source that
+offers word 511 at the edge after word 510 never meets the fault.
+
+Release 1.2 mends the fault: ``cov_ready`` stays high while word 511 is due
+and falls at the edge that transfers it. Its testbench runs both sources
+above around word 511 (run ``last_word``).

@@ -57,6 +57,9 @@ Run  Stage               Setup WNS   Setup TNS     Hold WNS    Overflow      DRC
 31   views, derated      +7.7 ps     0             +7.2 ps     n/a           0           10,295 um2  Release 1.1.1, Derated Timing Views
 32   release 1.2, gate   -0.3 ps     -0.3 ps       -17.7 ps    0             0 [2]       10,861 um2  Release 1.2, a New Base with Spares
 33   release 1.2, final  +8.4 ps     0             +1.0 ps     0             0           10,728 um2  Release 1.2, a New Base with Spares
+34   release 1.2, stop   -122.5 ps   n/a           n/a         n/a           not routed  n/a         Release 1.2 with the Coverage-Port Mend
+35   release 1.2, final  +12.7 ps    0             -3.9 ps     0             0           10,564 um2  Release 1.2 with the Coverage-Port Mend
+36   release 1.2, final  +6.9 ps     0             +0.9 ps     0             0           10,536 um2  Release 1.2 with the Coverage-Port Mend
 ===  ==================  ==========  ============  ==========  ============  ==========  ==========  ==========================================
 
 [1] The floorplan's repair with wire-load estimates found no setup
@@ -65,7 +68,9 @@ violation, which says little, so no synthesis slack is listed.
 [2] Run 32's timing is that of its global route; its detailed route ended
 with 0 violations, and its cell area is that of the final database. Its
 sign-off stopped on the tie cells' names and was not finished. Run 33's
-figures are those of its sign-off, which failed on the frozen pins.
+figures are those of its sign-off, which failed on the frozen pins. Run 34
+was stopped at global placement, whose timing with ideal clocks is given.
+Runs 35 and 36 give their sign-off's figures.
 
 Run 23 rebuilt release 1.0 from a clean checkout of commit 0b79c76, with
 databases equal to run 22's, so its figures are run 22's. Runs 24 and 25
@@ -138,8 +143,9 @@ Command                         Time      Does
 ``make dosemax-views``          5.9 min   release 1.1.1's views: constraints of each mode and
                                           corner, early and late Liberty views
 ``make dosemax-views-check``    3.1 min   the views check against sign-off's timing
-``make base2-final``            104 min   release 1.2 from the patched sources to GDS, spares
-                                          included (run 33)
+``make base2-final``            103 min   release 1.2 from the patched sources to GDS, spares
+                                          included (run 35); 131 min when the ECO's route
+                                          stops on DRT-1231 and routes every net (run 36)
 ``make base2-spares``           18 s      the spare check, list and picture
 ``make signoff-base2``          27 min    after ``base2-spares``: sign-off beside the project's
                                           checks, the views and the views check (run 33)

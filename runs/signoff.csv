@@ -13,6 +13,20 @@ pec_engine,setup_slack_ns,0.008336
 pec_engine,synth_cells,63650
 pec_engine,timed_endpoints,41865
 pec_engine,wire_length_um,397536
+pec_engine-base2,bench_tile_cycles,1895
+pec_engine-base2,cell_area_um2,10536.2
+pec_engine-base2,core_area_um2,39366
+pec_engine-base2,die_area_um2,40422.8
+pec_engine-base2,excepted_endpoints,166
+pec_engine-base2,exceptions,12
+pec_engine-base2,hold_slack_ns,0.000871
+pec_engine-base2,max_delays_ns,0.88888
+pec_engine-base2,period_ns,0.88888
+pec_engine-base2,power_mw,71.7085
+pec_engine-base2,setup_slack_ns,0.006921
+pec_engine-base2,synth_cells,65066
+pec_engine-base2,timed_endpoints,43517
+pec_engine-base2,wire_length_um,421051
 pec_engine-dosemax,bench_tile_cycles,1895
 pec_engine-dosemax,cell_area_um2,10294.6
 pec_engine-dosemax,core_area_um2,39366

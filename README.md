@@ -14,8 +14,15 @@ SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks, for
 
 Release 1.0 and release 1.1 are signed off (section Release 1.1), and
 release 1.1.1 gives release 1.1 derated timing views (section Release 1.1.1).
-Release 1.2, release 1.1's function rebuilt from its RTL with spare cells,
-is built but not yet signed off (section Release 1.2).
+Releases 1.0 and 1.1 were handed off with a fault at the coverage port:
+while word 511 of a tile is due and not offered, `cov_ready` falls and
+rises at alternate clk edges, so a source that offers word 511 only at the
+edges with `cov_ready` low never transfers it and the block hangs. With
+them, the source must raise `cov_valid` for word 511 without waiting for
+`cov_ready` and hold it until the transfer (integration notes, Section
+14.1). Release 1.2, release 1.1's function rebuilt from its RTL with spare
+cells and with this fault mended, is signed off on flow run 36 (section
+Release 1.2).
 One `make signoff` in a clean checkout of commit
 7cbf8eb (flow run 22, `runs/14_release.rst`) built it to GDS, ran
 `signoff run signoff/pec_engine.toml` in both modes and at all three corners,
@@ -126,68 +133,84 @@ stock session (integration notes, Section 12.2).
 
 ## Release 1.2
 
-Release 1.2 is release 1.1's function (DOSEMAX, ID 0x5045_4302) built by
-the full flow from the patched RTL, with 2,384 spare cells for metal-only
-ECOs, for the slot of releases 1.0 and 1.1. `make signoff-base2` takes
-`make dosemax-sources`'s sources through every stage of `flow/flow.mk` in
-`build/base2` (`base2/base2.mk`), adds the spares after global placement
-(`base2/spares.tcl`), checks them on the final database, runs
+Release 1.2 is release 1.1's function (DOSEMAX, ID 0x5045_4302) with the
+coverage-port fault mended, built by the full flow from the patched RTL,
+with 2,384 spare cells for metal-only ECOs, for the slot of releases 1.0 and
+1.1. `make base2-sources` applies `eco/cov_ready/rtl.patch` and
+`eco/cov_ready/tb.patch` over `make dosemax-sources`'s copy in
+`build/base2/src`. The mend makes `cov_ready` stay high while word 511 of a
+tile is due and fall at the edge that transfers it, and the bench's run
+`last_word` sends that word from a half-rate source in both phases and from
+a source that follows `cov_ready` (`runs/18_cov_ready.rst`). `make
+signoff-base2` takes these sources through every stage of `flow/flow.mk`
+in `build/base2` (`base2/base2.mk`), places the pins as in release 1.0
+(`base2/pins.tcl`), adds the spares after global placement
+(`base2/spares.tcl`) and holds their gates and ties in place after detailed
+placement (`base2/post_place.tcl`), checks them on the final database, runs
 `signoff run signoff/pec_engine_base2.toml` and the project's checks, and
 writes and checks the views (`scripts/signoff_base2.sh`). `rtl/`, `tb/` and
-`eco/dosemax/` are as released, and releases 1.0 and 1.1 keep every stage
-digest (`scripts/stage_digests.sh`, `runs/17_base2.rst`, Section 1). The
-spare plan is in the specification, Sections 12.2 and 12.3, and its review
-in the design review, Section 5.
+`eco/dosemax/` are as released. The spare plan is in the specification,
+Sections 12.2 and 12.3, and its review in the design review, Section 5.
 
-Release 1.2 is not signed off. Run 33, one `make signoff-base2
-FLOW_THREADS=8` in a clean clone of commit 37d7f84 with an empty build
-folder, built it to GDS in 104 minutes, ran every check in 27 more, and
-sign-off ended in `SIGNOFF FAIL`: 27
-checks passed, slack among them at every mode and corner, and two failed.
-`frozen` found 242 pins moved and 240 reordered against release 1.0,
-because `flow/pins.tcl` lets the pin placer order each edge by the new
-netlist's placement; the die, rows, SRAM places and ports were kept. In
-`faults`, two planted spare faults stopped in their builds on a dont_touch
-tie net (fixed after the run, not yet run in sign-off), and
-`port_register_early` cannot be judged while the clean database fails the
-port-register check. The project's checks passed term loop, bench faults,
-floorplan, scan shift, four-state, the views and the four bad inputs of
-the views check, and failed port arrival (`clk` up to +38.6 ps of the mean at
-SS, +35.8 at TT, +33.8 at FF, against 30 ps) and the views check's
-eight-copy top (`cov_ready` SS setup -7.91 ps against the 566 ps of the
-integration notes), while all 40 of its rows passed the signed rule.
-Figures of run 33: setup +8.4 ps at SS, hold +1.0 ps at FF, power 71.96 mW,
-cell area 10,728 um2, 65,189 synthesized cells, SLVT 13.6% of placed cells,
-10,399 scan flops in 32 chains of 123 to 342, 2,384 spares within 27.1 um
-of every row site (`runs/17_base2.rst`). The layout and its spare clusters
-are in `runs/base2_route_layout.png` and `runs/base2_spares_layout.png`.
+Run 36 built release 1.2 to GDS from commit 89216b4 (a clean clone with a
+copy of run 35's build folder, in which every stage ran again), with commit
+dc94359 pulled in before its ECO stage; the two commits differ only in the
+ECO stage's hold-delay setting and its script, which no earlier stage
+reads, so commit dc94359 rebuilds the same database. Its stages took 131
+minutes, 60 of them in the ECO stage, whose route stopped on a pin without
+access point (DRT-1231) and routed every net again. `signoff run
+signoff/pec_engine_base2.toml` on it, run again on commit f8fea6e once the
+pending rows of the pins, the pin order and the early port register, under
+which nothing failed, were removed, gave SIGNOFF PASS with 29 checks passed
+(`[frozen]` with 0 changes to ports, pins, pin order, outline and SRAM
+places, and all six planted faults caught). Release 1.2 is signed off on
+it. The project's checks on the same database, run beside the first
+sign-off by `scripts/signoff_base2.sh`, passed all 13: term loop, bench
+faults, floorplan, scan shift, four-state, port arrival, the views, the
+views check and its four bad inputs. The spare check passed (2,384 spares in 66 clusters, reach 27.1
+um). The layout and its spare clusters are in `runs/base2_route_layout.png`
+and `runs/base2_spares_layout.png`, and the runs before it (34 and 35) are
+recorded in `runs/18_cov_ready.rst`. `base2/ports.tcl`, the third
+port-register attempt of run 32's database, is no longer needed, since the
+ECO stage meets 30 ps with release 1.0's pin places; it stays in the tree,
+runs at commit 791c7ac on run 32's routed database, and neither the build
+nor CI calls it.
 
-The targets of the specification are compared with run 33's release 1.2
-figures in the following table (sign-off of run 33 unless named).
+`flow/eco.tcl`, which release 1.0's ECO stage also runs, changed in two
+places for release 1.2: the clock-pin clone branch takes its sink from STA,
+and a hold-delay step runs only where `PEC_ECO_HOLD_DELAY` is set, which
+release 1.0 does not set. No run of releases 1.0 and 1.1 entered the clone
+branch, which could only have stopped there, so their databases stay as
+they were, but release 1.0's ECO stage now has another input digest and
+runs again in a rebuild. Releases 1.0 and 1.1 were not rebuilt against
+their SHA-256 lists after this change.
 
-| Target | Limit | Release 1.2, run 33 |
+The targets of the specification are compared with run 36's release 1.2
+figures in the following table (sign-off of run 36 unless named).
+
+| Target | Limit | Release 1.2, run 36 |
 |---|---|---|
-| Core clock, setup at SS | slack at least 0 | +8.4 ps (`cov_data[51]` to `u_ingest/port_data[51]`) |
-| Setup at TT, FF | slack at least 0 | +95.0, +138.9 ps |
-| Hold at SS, TT, FF | slack at least 0 | +10.5, +9.8, +1.0 ps |
-| Shift mode | slack at least 0 | setup +514.6 ps at SS, hold +1.0 ps at FF |
-| Port registers against the mean | 30 ps (specification); 44.4 ps (sign-off) | 38.6 ps at SS, 35.8 at TT, 33.8 at FF: miss (`make base2-port-arrival`); sign-off passes |
-| Clock-pin slew at TT | 60 ps | 44.3 ps |
-| Data slew | 320 ps | 268.2 ps |
+| Core clock, setup at SS | slack at least 0 | +6.9 ps (`cov_data[52]` to `u_ingest/port_data[52]`) |
+| Setup at TT, FF | slack at least 0 | +97.9, +133.2 ps |
+| Hold at SS, TT, FF | slack at least 0 | +9.2, +5.9, +0.9 ps (FF: `cov_data[20]` to `u_ingest/port_data[20]`) |
+| Shift mode | slack at least 0 | setup +580.6 ps at SS, hold +0.9 ps at FF |
+| Port registers against the mean | 30 ps (specification); 44.4 ps (sign-off) | -28.9 ps at SS, +22.4 at TT, +22.7 at FF (`make base2-port-arrival`) |
+| Clock-pin slew at TT | 60 ps | 45.2 ps |
+| Data slew | 320 ps | 273.2 ps |
 | IR drop | 3% per rail | 1.71% on VDD, 1.70% on VSS, spares' leakage in |
-| Power | none | 71.96 mW on the workload at TT |
-| DRC, LVS, equivalence, RTL match, gate-level bench | pass | pass (20 of 20 gate-level runs) |
-| Drop-in (frozen: ports, pins, pin order, outline, SRAM places) | unchanged from release 1.0 | outline, ports and SRAM places kept; 242 pins moved: miss |
+| Power | none | 71.71 mW on the workload at TT |
+| DRC, LVS, equivalence, RTL match, gate-level bench | pass | pass (22 of 22 gate-level runs) |
+| Drop-in (frozen: ports, pins, pin order, outline, SRAM places) | unchanged from release 1.0 | 0 changes |
 | Outline | 246.24 x 164.16 um | 40,423 um2 |
 | Four-term tile | 2,800 cycles | 1,895 cycles |
 | Term loop | 20 cycles | 16 cycles (`scripts/term_loop.sh` on the patched RTL) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
 | Line and branch coverage | 90% | 100% and 100% |
-| Standard cells | about 50,000 (limit 100,000) | 65,189 at synthesis, 61,331 routed without buffers and ties |
-| SLVT share | at most 32% of cells | 13.6% (9,665 of 71,077 placed cells, `make base2-check-floorplan`) |
-| Scan | every flop but the synchronizers, at most 400 a chain | 10,399 scan flops (206 spares) in 32 chains of 123 to 342; shift passes on the final netlist |
+| Standard cells | about 50,000 (limit 100,000) | 65,066 at synthesis, 61,237 logic cells routed |
+| SLVT share | at most 32% of cells | 13.7% (9,687 of 70,851 placed cells, `make base2-check-floorplan`) |
+| Scan | every flop but the synchronizers, at most 400 a chain | 10,399 scan flops (206 spares) in 32 chains of 123 to 340; shift passes on the final netlist |
 | Spares | specification, Section 12.2 | 2,384 cells in 66 clusters, every row site within 27.1 um; `make base2-spares` passes |
-| Hand-off views at an eight-copy top | signed rule; non-negative top slack | 40 of 40 rows within their allowance; `cov_ready` SS setup -7.91 ps at the top: miss |
+| Hand-off views at an eight-copy top | signed rule; non-negative top slack | 40 of 40 rows within their allowance (residuals -0.73 to +4.15 ps); top slack +5.23 ps at SS setup (`cov_ready`), +20.61 ps at FF hold |
 
 ## Targets
 
@@ -225,13 +248,18 @@ from flow run 22 (`make signoff` from a clean checkout of commit 7cbf8eb,
 
 ## Open items
 
-- Release 1.2 is not signed off: its pins must be placed from release
-  1.0's, its `clk` port registers are up to +38.6 ps from the mean at SS
-  against 30 ps (three attempts missed; the late east branch of the
-  `u_output/dose_data` registers limits it), `cov_ready` misses its top budget by 7.91 ps at SS in the
-  views check, and the held-flop spare trial fails on the bare stage. These
-  stand in `signoff/pending` with their figures (`runs/17_base2.rst`,
-  Section 7).
+- Releases 1.0 and 1.1 hang on a source that offers word 511 only at the
+  edges with `cov_ready` low (integration notes, Section 14.1). Release 1.2
+  mends it.
+- Release 1.2: the held-flop spare trial fails on the bare stage (-17.7 ps
+  of setup at SS, -7.7 ps of raw hold at FF on run 36's database), since the
+  trial does not add the cluster's BUFx2 and BUFx4; it stands in
+  `signoff/pending`. Its hold at FF is +0.9 ps (`cov_data[20]`), less than
+  the ECO's 9 ps margin. Release 1.0's ECO script changed for release 1.2,
+  and releases 1.0 and 1.1 were not rebuilt against their SHA-256 lists
+  after it (section Release 1.2). The bench's `last_word` run sends one
+  tile from each paced source, and does not check a paced source's first
+  word of the next tile or `cov_ready` earlier in a tile than word 510.
 
 - Three faults of the design change no output that the bench can reach, and
   stay in `signoff/pending` with their reasons: a status hold removed
@@ -262,18 +290,18 @@ the term-loop latency check, the flow through placement, the flow checks
 connections), `signoff run --early` on the placed database and the floorplan
 check. It also applies the release 1.1 patches and runs
 `signoff run signoff/pec_engine_dosemax.toml --only lock,design,bench` on
-them, and takes release 1.2 through placement, its floorplan check and
+them, applies release 1.2's patches over those and runs
+`signoff run signoff/pec_engine_base2.toml --only lock,design,bench`, and
+takes release 1.2 through placement, its floorplan check and
 `signoff run signoff/pec_engine_base2.toml --early`. The flows of releases
 1.0 and 1.2 run side by side on 6 threads each and the bench steps beside
 them on 3, and each floorplan check beside its early sign-off. It ends with
 a line 'N passed, N failed in N s'. `.ci/run` installs what is missing and
 calls `make ci` with an empty HOME. Through `.ci/run` in a clean clone of
-commit 37d7f84 it passed 12 of 12 steps in 1,057 s (17.6 minutes), run at
-the lowest priority while flow run 33 used 8 of the 15 cores; release 1.2's
-placement took 820 s of it. Through `.ci/run` in a clean clone of commit
-95fcff6 it passed 12 of 12 in 1,282 s (21.4 minutes), its first 7 minutes
-beside a 6-thread routing session. Before release 1.2 was added it took
-1,114 s through `.ci/run` (commit ed278e0).
+commit 4684204 it passed 14 of 14 steps in 1,238 s (20.6 minutes), run at
+the lowest priority while flow run 35 used 8 of the 15 cores; release 1.2's
+placement took 943 s of it. Before release 1.2 was added it took 1,114 s
+through `.ci/run` (commit ed278e0).
 
 `make signoff` builds the design to GDS, ECO included, and then runs
 `scripts/signoff_all.sh`: `signoff run signoff/pec_engine.toml` in every mode
@@ -306,7 +334,7 @@ Verilog, KLayout and Python 3.
 | `tests/cases/` | generated vectors of the bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, stage hooks and make targets |
-| `eco/` | release 1.1: the DOSEMAX patches, the ECO scripts and their make targets |
+| `eco/` | release 1.1: the DOSEMAX patches, the ECO scripts and their make targets; release 1.2: the coverage-port patches |
 | `base2/` | release 1.2: its configuration, spare cells, drop-in start, views and make targets |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
