@@ -298,9 +298,10 @@ takes release 1.2 through placement, its floorplan check and
 them on 3, and each floorplan check beside its early sign-off. It ends with
 a line 'N passed, N failed in N s'. `.ci/run` installs what is missing and
 calls `make ci` with an empty HOME. Through `.ci/run` in a clean clone of
-commit 4684204 it passed 14 of 14 steps in 1,238 s (20.6 minutes), run at
-the lowest priority while flow run 35 used 8 of the 15 cores; release 1.2's
-placement took 943 s of it. Before release 1.2 was added it took 1,114 s
+commit a95b3a6 it passed 14 of 14 steps in 1,020 s (17.0 minutes) on an
+otherwise idle machine; release 1.2's placement took 796 s of it. In a
+clean clone of commit 4684204 it passed 14 of 14 in 1,238 s, run at the
+lowest priority while flow run 35 used 8 of the 15 cores. Before release 1.2 was added it took 1,114 s
 through `.ci/run` (commit ed278e0).
 
 `make signoff` builds the design to GDS, ECO included, and then runs
